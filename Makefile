@@ -1,0 +1,443 @@
+# Echo canceller
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+TOP := echo_canceller
+KIT := $(FLOW_HOME)/platforms/asap7
+PLATFORM_OUT := build/platform
+FLOW_OUT := build/flow
+STAMPS := $(FLOW_OUT)/stamps
+STATUS := $(FLOW_OUT)/STATUS.txt
+
+.PHONY: all help platform synth floorplan place cts grt route final picture signoff ci-flow orfs \
+        check-cell-list check-cell-list-rejects check-floorplan check-floorplan-rejects \
+        check-cells check-cells-rejects flow-gate flow-gate-rejects clean-flow
+.DELETE_ON_ERROR:
+
+all: final
+
+help:
+	@echo "make platform       technology set-up in $(PLATFORM_OUT)"
+	@echo "make synth          synthesized netlist in $(FLOW_OUT)/synth"
+	@echo "make floorplan      floorplan, macros, taps and power grid"
+	@echo "make place          scan stitching, global and detailed placement, placed DEF"
+	@echo "make cts            clock trees, SRAM clocks, setup and hold repair"
+	@echo "make grt            global routing and its repair"
+	@echo "make route          detailed routing, antenna check and filler cells"
+	@echo "make final          final DEF, extraction report and the merged GDS (make alone goes this far)"
+	@echo "make picture        PNG of the routed block in $(FLOW_OUT)/layout.png"
+	@echo "make signoff        the whole sign-off run on the final DEF and GDS, then the project's checks"
+	@echo "make check-cells    every cell of the final layout on the approved list"
+	@echo "make ci-flow        CI: the flow through global placement, its gate and the floorplan check"
+	@echo "make final FROM=5_3_fillcell   restart one stage of the layout flow at one of its steps"
+	@echo "make orfs ORFS_TARGET=...      any target of the layout flow, without redoing synthesis"
+
+# Inputs are hashed, so a stage reruns when their content changes and never for a date alone.
+FORCE:
+$(STAMPS)/%.sha256: FORCE
+	@flow/stamp.sh $@ $(STAMP_INPUTS_$*)
+
+# ---------------------------------------------------------------------------------------------------
+# Technology set-up
+
+PLATFORM_MK := $(PLATFORM_OUT)/platform.mk
+STAMP_INPUTS_platform := scripts/platform/make_platform.tcl $(KIT)/config.mk
+
+platform: $(PLATFORM_MK)
+
+$(PLATFORM_MK): $(STAMPS)/platform.sha256
+	tclsh scripts/platform/make_platform.tcl $(KIT) $(PLATFORM_OUT)
+	@echo "$$(date -u +%FT%TZ) platform: set-up written to $(PLATFORM_OUT)" >> $(STATUS)
+
+FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
+              check-cell-list flow-gate flow-gate-rejects check-floorplan check-floorplan-rejects \
+              check-cells check-cells-rejects
+ifneq ($(if $(MAKECMDGOALS),$(filter $(FLOW_GOALS),$(MAKECMDGOALS)),all),)
+include $(PLATFORM_MK)
+endif
+
+check-cell-list: $(PLATFORM_MK)
+	tclsh tests/flow/check_cell_list.tcl $(PLATFORM_APPROVED) $(KIT)/lib/NLDM
+
+# Run the check on a list with planted faults, which it must refuse
+check-cell-list-rejects:
+	@if tclsh tests/flow/check_cell_list.tcl tests/cases/bad_cell_list.txt $(KIT)/lib/NLDM; then \
+	    echo "check-cell-list-rejects: the check passed a bad list"; exit 1; \
+	else \
+	    echo "check-cell-list-rejects: the bad list was refused, as it must be"; \
+	fi
+
+# ---------------------------------------------------------------------------------------------------
+# Synthesis
+
+RTL_SOURCES ?= $(shell tclsh flow/rtl_sources.tcl)
+SYNTH_OUT := $(FLOW_OUT)/synth
+SYNTH_NETLIST := $(SYNTH_OUT)/$(TOP).v
+SYNTH_SDC := flow/constraints/flow.sdc
+STAMP_INPUTS_synth := $(RTL_SOURCES) $(SYNTH_SCRIPT) $(SYNTH_SDC) flow/constraints/func.sdc \
+                      $(STAMPS)/platform.sha256
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256 $(PLATFORM_MK)
+	@mkdir -p $(SYNTH_OUT)
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT_DIR=$(SYNTH_OUT) \
+	SYNTH_LIBS="$(PLATFORM_LIBS_SS)" SYNTH_MACRO_LIB=$(PLATFORM_MACRO_LIB) \
+	SYNTH_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
+	SYNTH_DONT_USE=$(PLATFORM_DONT_USE) \
+	$(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	@cat $(SYNTH_OUT)/cell_count.rpt
+	@echo "$$(date -u +%FT%TZ) synth: $$(awk '$$1 == "total" {print $$2}' $(SYNTH_OUT)/cell_count.rpt) cells, $@" >> $(STATUS)
+
+# ---------------------------------------------------------------------------------------------------
+# Layout flow
+
+FLOW_CONFIG := flow/config.mk
+ORFS_WORK := $(abspath $(FLOW_OUT))
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+       WORK_HOME=$(ORFS_WORK) $(FLOW_TOOL_VARS) \
+       -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
+                   2_floorplan.sdc
+PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc
+CTS_STEPS := 4_1_cts 4_cts
+GRT_STEPS := 5_1_grt
+ROUTE_STEPS := 5_2_route 5_3_fillcell 5_route 5_route.sdc
+FINAL_STEPS := 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
+steps_from = $(if $(filter $(FROM),$(1)),$(wordlist $(call position,$(FROM),$(1)),99,$(1)),$(1))
+position = $(strip $(foreach index,1 2 3 4 5 6 7 8 9,$(if $(filter $(1),$(word $(index),$(2))),$(index))))
+forced = $(if $(filter $(FROM),$(1)),FORCE)
+
+# Each stage hashes the results of the stage before it, so that a stage restarted with FROM= passes a
+# changed database on and an unchanged one does not
+STAMP_INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_CONFIG) flow/constraints/flow.sdc flow/constraints/func.sdc \
+                          flow/scripts/floorplan_size.tcl flow/scripts/floorplan_post.tcl \
+                          flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
+                          flow/scripts/floorplan_plan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl \
+                          flow/scripts/supply_connect.tcl \
+                          $(STAMPS)/platform.sha256
+STAMP_INPUTS_place := $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scripts/scan_stitch.tcl \
+                      flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl \
+                      flow/scripts/global_place_post.tcl flow/scripts/resize_post.tcl flow/scripts/detail_place_post.tcl
+STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                    flow/scripts/clock_arrivals.tcl flow/scripts/global_route_pre.tcl flow/scripts/floorplan_plan.tcl \
+                    flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl
+STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/scripts/global_route_pre.tcl \
+                    flow/scripts/global_route_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
+                    flow/scripts/clock_arrivals.tcl flow/scripts/supply_connect.tcl
+STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/scripts/detail_route_pre.tcl \
+                      flow/scripts/detail_route_post.tcl flow/scripts/supply_connect.tcl
+STAMP_INPUTS_final := $(ORFS_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/scripts/final_report_pre.tcl \
+                      flow/scripts/final_report_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
+                      flow/scripts/clock_arrivals.tcl
+
+floorplan: $(FLOW_OUT)/floorplan.done
+place: $(FLOW_OUT)/place.done
+cts: $(FLOW_OUT)/cts.done
+grt: $(FLOW_OUT)/grt.done
+route: $(FLOW_OUT)/route.done
+final: $(FLOW_OUT)/final.done
+
+$(STAMPS)/synth.sha256: $(PLATFORM_MK)
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST)
+$(STAMPS)/place.sha256: $(FLOW_OUT)/floorplan.done
+$(STAMPS)/cts.sha256: $(FLOW_OUT)/place.done
+$(STAMPS)/grt.sha256: $(FLOW_OUT)/cts.done
+$(STAMPS)/route.sha256: $(FLOW_OUT)/grt.done
+$(STAMPS)/final.sha256: $(FLOW_OUT)/route.done
+
+# Hand the netlist to the layout flow with a constraints file that sources the committed one, so that
+# the flow's SDC keeps its own folder and its port budgets
+$(FLOW_OUT)/floorplan.done: $(STAMPS)/floorplan.sha256 $(call forced,$(FLOORPLAN_STEPS))
+	@mkdir -p $(ORFS_RESULTS)
+	$(if $(filter $(FROM),$(FLOORPLAN_STEPS)),,cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v)
+	$(if $(filter $(FROM),$(FLOORPLAN_STEPS)),,echo "source $(abspath $(SYNTH_SDC))" > $(ORFS_RESULTS)/1_2_yosys.sdc)
+	$(if $(filter $(FROM),$(FLOORPLAN_STEPS)),,$(ORFS) do-1_synth)
+	$(ORFS) $(addprefix do-,$(call steps_from,$(FLOORPLAN_STEPS)))
+	@touch $@
+	@echo "$$(date -u +%FT%TZ) floorplan: $(ORFS_RESULTS)/2_floorplan.odb" >> $(STATUS)
+
+$(FLOW_OUT)/place.done: $(STAMPS)/place.sha256 $(call forced,$(PLACE_STEPS))
+	$(ORFS) $(addprefix do-,$(call steps_from,$(PLACE_STEPS)))
+	@touch $(FLOW_OUT)/global_place.done $@
+	@echo "$$(date -u +%FT%TZ) place: $$(tr '\n' ' ' < $(ORFS_REPORTS)/3_place_summary.txt)" >> $(STATUS)
+
+$(FLOW_OUT)/cts.done: $(STAMPS)/cts.sha256 $(call forced,$(CTS_STEPS))
+	$(ORFS) $(addprefix do-,$(call steps_from,$(CTS_STEPS)))
+	@touch $@
+	@echo "$$(date -u +%FT%TZ) cts: $$(tr '\n' ' ' < $(ORFS_REPORTS)/4_cts_summary.txt)" >> $(STATUS)
+
+$(FLOW_OUT)/grt.done: $(STAMPS)/grt.sha256 $(call forced,$(GRT_STEPS))
+	$(ORFS) $(addprefix do-,$(GRT_STEPS))
+	@touch $@
+	@echo "$$(date -u +%FT%TZ) grt: $$(tr '\n' ' ' < $(ORFS_REPORTS)/5_1_grt_summary.txt)" >> $(STATUS)
+
+$(FLOW_OUT)/route.done: $(STAMPS)/route.sha256 $(call forced,$(ROUTE_STEPS))
+	$(ORFS) $(addprefix do-,$(call steps_from,$(ROUTE_STEPS)))
+	@touch $@
+	@echo "$$(date -u +%FT%TZ) route: $$(tr '\n' ' ' < $(ORFS_REPORTS)/5_2_route_summary.txt)" >> $(STATUS)
+
+# The final report writes the DEF from the routed database before it extracts, and KLayout then merges
+# the cells' layouts into the GDS
+$(FLOW_OUT)/final.done: $(STAMPS)/final.sha256 $(call forced,$(FINAL_STEPS))
+	$(ORFS) $(addprefix do-,$(call steps_from,$(FINAL_STEPS)))
+	$(MAKE) --no-print-directory check-cells CELLS_DB=$(ORFS_RESULTS)/6_final.odb
+	@touch $@
+	@echo "$$(date -u +%FT%TZ) final: $$(tr '\n' ' ' < $(ORFS_REPORTS)/6_final_summary.txt)" >> $(STATUS)
+
+# Layout picture, drawn from the final DEF by OpenROAD without a window
+PICTURE := $(FLOW_OUT)/layout.png
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
+STAMP_INPUTS_picture := $(ORFS_RESULTS)/6_final.def flow/scripts/picture.tcl
+$(STAMPS)/picture.sha256: $(FLOW_OUT)/final.done
+
+picture: $(PICTURE)
+
+$(PICTURE): $(STAMPS)/picture.sha256
+	PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
+	PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_WIDTH=$(or $(PICTURE_WIDTH),520) PICTURE_FILE=$@ \
+	$(PICTURE_RUN) flow/scripts/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -5 $(FLOW_OUT)/picture.log; exit 1; }
+	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; \
+	if [ $$size -ge 300000 ]; then echo "picture: over 300 KB, draw it narrower"; rm -f $@; exit 1; fi
+
+# Sign-off: the sign-off command on the final DEF and GDS, then the project's own checks, whose make
+# targets are listed in SIGNOFF_CHECKS
+SIGNOFF_CHECKS ?= check-cells check-vt-share scan-shift fourstate
+
+signoff: $(FLOW_OUT)/final.done
+	@echo "$$(date -u +%FT%TZ) signoff: whole run started" >> $(STATUS)
+	signoff run signoff/$(TOP).toml
+	@for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+
+# Every cell of a layout on the approved list, or a macro, tap, filler or decap
+CELLS_DB ?= $(ORFS_RESULTS)/6_final.odb
+CELLS_RUN = CHECK_DB=$(CELLS_DB) $(PNR_RUN) tests/flow/check_cells.tcl
+
+check-cells: $(PLATFORM_MK)
+	CHECK_LIST=$(PLATFORM_APPROVED) $(CELLS_RUN)
+
+# Run the check against the list without the scan flop that the design uses most, which it must refuse
+check-cells-rejects: $(PLATFORM_MK)
+	@grep -v '^SDFHx1_ASAP7_75t_R$$' $(PLATFORM_APPROVED) > $(FLOW_OUT)/cells_rejects_list.txt
+	@if CHECK_LIST=$(FLOW_OUT)/cells_rejects_list.txt $(CELLS_RUN); then \
+	    echo "check-cells-rejects: the check passed a layout with cells off the list"; exit 1; \
+	else \
+	    echo "check-cells-rejects: the layout was refused, as it must be"; \
+	fi
+
+# Pass any other target to the layout flow, which then never redoes synthesis
+orfs:
+	$(ORFS) $(ORFS_TARGET)
+
+# ---------------------------------------------------------------------------------------------------
+# CI: the flow through global placement, its gate, and the floorplan check
+
+GATE_DB := $(ORFS_RESULTS)/3_3_place_gp.odb
+CHECK_DB ?= $(GATE_DB)
+
+$(FLOW_OUT)/global_place.done: $(STAMPS)/place.sha256 $(call forced,$(PLACE_STEPS))
+	$(ORFS) $(addprefix do-,$(call steps_from,$(wordlist 1,3,$(PLACE_STEPS))))
+	@touch $@
+
+GATE_RUN = GATE_LIBS="$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIB)" GATE_REPORT=$(FLOW_OUT)/gate.rpt $(PNR_RUN) flow/scripts/flow_gate.tcl
+GATE_SDCS := flow/constraints/flow.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
+
+# Hold the floorplan's grid and macros, then the placed design under each mode's constraints
+flow-gate: $(FLOW_OUT)/global_place.done
+	GATE_DB=$(ORFS_RESULTS)/2_floorplan.odb GATE_GRID=1 $(GATE_RUN)
+	@for sdc in $(GATE_SDCS); do \
+	    echo "GATE_DB=$(GATE_DB) GATE_SDC=$$sdc ... flow_gate.tcl"; \
+	    GATE_DB=$(GATE_DB) GATE_SDC=$$sdc $(GATE_RUN) || exit 1; \
+	done
+	@echo "$$(date -u +%FT%TZ) flow-gate: passed on $(GATE_DB)" >> $(STATUS)
+
+CHECK_RUN = CORE_UTILIZATION_TARGET=$(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(FLOW_CONFIG)) \
+            $(PNR_RUN) tests/flow/check_floorplan.tcl
+
+check-floorplan:
+	CHECK_STAGE=floorplan CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb $(CHECK_RUN)
+	CHECK_STAGE=placed CHECK_DB=$(CHECK_DB) DAMAGE=$(DAMAGE) $(CHECK_RUN)
+
+# Run the check on a damaged copy of the placed design, which it must refuse
+check-floorplan-rejects:
+	@if CHECK_STAGE=placed CHECK_DB=$(CHECK_DB) DAMAGE=tests/cases/bad_floorplan.tcl $(CHECK_RUN); then \
+	    echo "check-floorplan-rejects: the check passed a damaged design"; exit 1; \
+	else \
+	    echo "check-floorplan-rejects: the damaged design was refused, as it must be"; \
+	fi
+
+# Run the gate on constraints with planted faults, which it must refuse
+flow-gate-rejects:
+	@if GATE_DB=$(GATE_DB) GATE_SDC=tests/cases/bad_gate.sdc $(GATE_RUN); then \
+	    echo "flow-gate-rejects: the gate passed bad constraints"; exit 1; \
+	else \
+	    echo "flow-gate-rejects: the bad constraints were refused, as they must be"; \
+	fi
+
+ci-flow: check-cell-list check-cell-list-rejects
+	$(MAKE) --no-print-directory flow-gate
+	$(MAKE) --no-print-directory flow-gate-rejects
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-rejects
+
+clean-flow:
+	rm -rf $(addprefix $(FLOW_OUT)/,results logs reports objects synth stamps) $(FLOW_OUT)/*.done
+
+# ---------------------------------------------------------------------------------------------------
+# Continuous integration: the test command
+
+include tools/equivalence.mk
+
+SIGNOFF_CONFIG := signoff/echo_canceller.toml
+SIGNOFF_CORES ?= 8
+EARLY_DEF := $(ORFS_RESULTS)/3_3_place_gp.def
+
+.PHONY: ci ci-signoff ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+# Judge the constraints and taps of the design that the CI flow placed
+ci-early: $(FLOW_OUT)/global_place.done
+	@test -f $(EARLY_DEF) || { echo "ci-early: no placed DEF at $(EARLY_DEF)"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(SIGNOFF_CORES) --out build/signoff/ci_early
+
+ci:
+	@bash scripts/ci.sh
+
+# SLVT share of the routed block, at most 28% of the instances
+VT_DB ?= $(ORFS_RESULTS)/6_final.odb
+VT_RUN = CHECK_DB=$(VT_DB) SLVT_LIMIT_PCT=28 $(PNR_RUN) tests/vt/check_vt_share.tcl
+
+.PHONY: check-vt-share check-vt-share-rejects
+
+check-vt-share:
+	$(VT_RUN)
+
+# Run the check on a copy with every cell swapped to SLVT, which it must refuse
+check-vt-share-rejects:
+	@if DAMAGE=tests/cases/bad_vt_share.tcl $(VT_RUN); then \
+	    echo "check-vt-share-rejects: the check passed an all-SLVT design"; exit 1; \
+	else \
+	    echo "check-vt-share-rejects: the all-SLVT design was refused, as it must be"; \
+	fi
+
+# ---------------------------------------------------------------------------------------------------
+# Scan shift and four-state simulation
+
+.PHONY: scan-shift scan-shift-rejects fourstate fourstate-rejects
+
+FINAL_NETLIST := $(FLOW_OUT)/results/asap7/$(TOP)/base/6_final.v
+SCAN_REPORT := $(FLOW_OUT)/scan_chains.rpt
+
+# Scan shift through every chain of the routed netlist
+scan-shift: $(FLOW_OUT)/final.done
+	tclsh tests/scan/run_scan.tcl $(FINAL_NETLIST) $(SCAN_REPORT) build/scan
+
+# Run the scan check on a netlist with two links swapped, which it must refuse
+scan-shift-rejects: $(FLOW_OUT)/final.done
+	tclsh tests/cases/swap_scan_links.tcl $(FINAL_NETLIST) $(SCAN_REPORT) build/scan_damaged/6_final.v
+	@if tclsh tests/scan/run_scan.tcl build/scan_damaged/6_final.v $(SCAN_REPORT) build/scan_damaged; then \
+	    echo "scan-shift-rejects: the scan check passed a netlist with swapped links"; exit 1; \
+	else \
+	    echo "scan-shift-rejects: the swapped links were found, as they must be"; \
+	fi
+
+# Four-state simulation of the RTL from an unknown start through both resets
+fourstate:
+	tclsh tests/fourstate/run_fourstate.tcl rtl build/fourstate
+
+# Run the four-state check on RTL whose tap registers have no reset, which it must refuse
+fourstate-rejects:
+	tclsh tests/cases/remove_tap_reset.tcl build/fourstate_damaged/rtl
+	@if tclsh tests/fourstate/run_fourstate.tcl build/fourstate_damaged/rtl build/fourstate_damaged; then \
+	    echo "fourstate-rejects: the four-state check passed RTL without a tap reset"; exit 1; \
+	else \
+	    echo "fourstate-rejects: the missing reset was found, as it must be"; \
+	fi
+
+# ---------------------------------------------------------------------------------------------------
+# Views of the routed block for the chip
+
+.PHONY: views views-check views-check-rejects
+
+VIEWS_OUT := build/views
+VIEWS_WORK := $(VIEWS_OUT)/work
+VIEWS_CORNERS := ss tt ff
+VIEWS_SDC := flow/constraints/func.sdc
+VIEWS_FINAL := $(addprefix $(ORFS_RESULTS)/6_final.,odb gds v)
+VIEWS_FILES := $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+VIEWS_STATUS := $(VIEWS_OUT)/STATUS.txt
+
+ifneq ($(filter views%,$(MAKECMDGOALS)),)
+ifeq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
+include $(PLATFORM_MK)
+endif
+endif
+
+VIEWS_LIBS_ss = $(PLATFORM_LIBS_SS)
+VIEWS_LIBS_tt = $(PLATFORM_LIBS_TT)
+VIEWS_LIBS_ff = $(PLATFORM_LIBS_FF)
+VIEWS_RUN = VIEWS_DB=$(abspath $(ORFS_RESULTS)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(PNR_RUN) \
+            $(abspath flow/scripts/views.tcl)
+
+views: $(VIEWS_FILES)
+	$(MAKE) --no-print-directory views-check
+	@echo "$$(date -u +%FT%TZ) views: $(words $(VIEWS_FILES)) files in $(VIEWS_OUT)" >> $(VIEWS_STATUS)
+
+$(VIEWS_OUT)/$(TOP).gds: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/$(TOP).v: $(ORFS_RESULTS)/6_final.v
+	@mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/$(TOP).sdc: $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_OUT)/$(TOP).lef: $(ORFS_RESULTS)/6_final.odb flow/scripts/views.tcl
+	@mkdir -p $(VIEWS_WORK)
+	cd $(VIEWS_WORK) && VIEWS_CORNER=abstract $(VIEWS_RUN) > abstract.log 2>&1 || { tail -20 abstract.log; exit 1; }
+	@echo "$$(date -u +%FT%TZ) views: $@, $$(grep -c '^ *PIN ' $@) pins" >> $(VIEWS_STATUS)
+
+# Write the timing models without the input drive, because the model would otherwise count the clock
+# port's driving cell into every arc
+$(VIEWS_WORK)/func_model.sdc: $(VIEWS_SDC)
+	@mkdir -p $(VIEWS_WORK)
+	sed '/^ *set_driving_cell /d' $< > $@
+
+# Each corner has a session of its own, because with several corners loaded the fast model would get
+# the slow clock-to-output
+$(VIEWS_OUT)/$(TOP)_%.lib $(VIEWS_OUT)/$(TOP)_%.spef: $(ORFS_RESULTS)/6_final.odb $(VIEWS_WORK)/func_model.sdc \
+                                                  flow/scripts/views.tcl $(PLATFORM_MK)
+	cd $(VIEWS_WORK) && VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/func_model.sdc) \
+	VIEWS_LIBS="$(VIEWS_LIBS_$*) $(PLATFORM_MACRO_LIB)" VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(VIEWS_RUN) > $*.log 2>&1 || { tail -20 $*.log; exit 1; }
+	@grep '^worst slack' $(VIEWS_WORK)/$*.log
+	@echo "$$(date -u +%FT%TZ) views: $* model and parasitics, $$(grep '^worst slack' $(VIEWS_WORK)/$*.log | tr '\n' ' ')" \
+	    >> $(VIEWS_STATUS)
+
+VIEWS_CHECK_RUN = VIEWS_TOP=$(TOP) VIEWS_NETLIST=$(ORFS_RESULTS)/6_final.v VIEWS_LEF=$(VIEWS_OUT)/$(TOP).lef \
+                  VIEWS_KIT_ss="$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIB)" VIEWS_KIT_tt="$(PLATFORM_LIBS_TT) $(PLATFORM_MACRO_LIB)" \
+                  VIEWS_KIT_ff="$(PLATFORM_LIBS_FF) $(PLATFORM_MACRO_LIB)" VIEWS_WORK=$(VIEWS_WORK) \
+                  sta -no_init -no_splash -threads 4 -exit flow/scripts/views_check.tcl
+
+# Load each model with the kit's libraries and time a small top that holds the block at every corner
+views-check:
+	VIEWS_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib)" $(VIEWS_CHECK_RUN)
+
+# Run the check with the slow model renamed as the fast one, which it must refuse
+views-check-rejects:
+	@mkdir -p $(VIEWS_WORK)/rejects
+	sed 's/^library ($(TOP)_ss)/library ($(TOP)_ff)/' $(VIEWS_OUT)/$(TOP)_ss.lib > $(VIEWS_WORK)/rejects/$(TOP)_ff.lib
+	@if VIEWS_MODELS="$(VIEWS_OUT)/$(TOP)_ss.lib $(VIEWS_OUT)/$(TOP)_tt.lib $(VIEWS_WORK)/rejects/$(TOP)_ff.lib" $(VIEWS_CHECK_RUN); then \
+	    echo "views-check-rejects: the check passed a slow model given as the fast one"; exit 1; \
+	else \
+	    echo "views-check-rejects: the misplaced model was refused, as it must be"; \
+	fi

@@ -1,0 +1,30 @@
+# After global routing
+
+# Source the constraints again on the global routes. Port budgets then count from a register near the
+# mean arrival on these wires, where the one chosen on placement estimates lay 10 ps off it after
+# extraction, and input hold missed at sign-off by 5 ps.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Repair on the global routes in the stock step's order, but pad for hold only the ends that miss the
+# margin. The stock call also padded the ends that just meet it, and spent 800 buffers on 100 ends.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing_helper -hold_missed_only
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+source [file join [file dirname [info script]] supply_connect.tcl]
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+set ::report_stage 5_1_grt
+source [file join [file dirname [info script]] timing_report.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
