@@ -1,0 +1,57 @@
+# Cieszyn-EC: subcarrier echo canceller
+
+The echo canceller removes the reflection of the hub's own transmit signal from one 4 GBd DP-QPSK subcarrier of the single-fiber coherent metro DSP. It keeps 8,192 cycles of transmit symbols in eight 256x64 SRAMs, builds the replica of each of two reflections with a 2x2 complex filter, rotates it by its tracked laser-difference phase and subtracts both replicas from the receive stream, four symbols per polarization per cycle. An LMS tap update and a decision-directed phase loop adapt each replica, and a 32-bit AHB-Lite slave sets delays and gains and reads back the state. The block runs at 1.0 GHz on ASAP7 and is placed 16 times in the chip.
+
+![Routed block](runs/layout.png)
+
+## Targets and results
+
+The block passed the whole sign-off run (`SIGNOFF PASS`, 28 checks) on layout run 17: RTL of commit 3f05ed5, flow of commit cbb214d, testbench of commit dc5a5a5. Figures come from that run unless the last column says otherwise. The SRAM's Liberty view is typical only, so every figure that rests on it (SRAM timing and power) is an estimate.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| dsp_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns met | +22.9 ps | sign-off, run 17 |
+| Hold at SS and FF, 8 ps uncertainty | met | +21.4 ps (SS), +6.6 ps (FF) | sign-off, run 17 |
+| hclk, 4.0 ns, 100 ps uncertainty | met | met in both modes at every corner | sign-off, run 17 |
+| Scan shift mode, 10 ns | met | setup +3.67 ns, hold +6.6 ps | sign-off, run 17 |
+| Throughput | 4 symbols per polarization per cycle | 4.0 | testbench workload run |
+| Receive to output latency | at most 5 cycles | 4 | testbench, every run |
+| Residual to rotated replica | at most 14 cycles | 10 | testbench, every run |
+| Echo reduction after convergence | at least 20 dB | 28.8 dB | testbench convergence run |
+| Static IR drop, 3 mW per SRAM | at most 2% per rail | 1.28% (9.0 mV) | sign-off, run 17 |
+| SLVT share of instances | at most 28% | 17.4% | project script, run 17 |
+| Outline | 1.6:1, 52% starting utilization | core 207.36 x 129.60 um, 51.2% at start, 52.6% routed | floorplan, run 17 |
+| Size | about 50,000 placed instances (planned) | 61,665 synthesized cells, 63,440 placed cells | sign-off, run 17 |
+| DRC, LVS, routing | clean | 0 violations, every pin traced | sign-off, run 17 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off, run 17 |
+| Mutants | 85% of 30, 70% of 20 in control | passed (28 of 30 and 18 of 20 in the mutant check of commit dc5a5a5) | sign-off, run 17 |
+| Power on the workload | reported | 77.1 mW at TT (46.7 mW SRAM, estimate) | sign-off, run 17 |
+
+## What is closed and what is open
+
+Closed: the specification, the RTL (frozen at commit 3f05ed5, whose netlist is that of run 17), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, the whole sign-off run, and the project's own scripts on the same layout: SLVT share, approved cells, the scan shift simulation (16 chains, 8,389 flip-flops) and the four-state simulation. `make views` builds the hand-off views.
+
+Open:
+
+* The two flow results that the next blocks reuse are not made: the per-layer R and C table fitted to extraction within 5%, and the stage guard table. The flow's own constraints carry a 20 ps input hold guard from global routing on, which is not yet such a table.
+* The planned size of about 50,000 placed instances is missed by about a quarter at two taps per group, the smallest allowed (runs/first_synthesis.rst). The specification gives the corrected size.
+* `make signoff` has not been run from a clean checkout in one piece. The signed-off layout was built by make from committed files, and the sign-off run was started on a copy of its final files.
+* Hold at the fast corner is the thinnest margin (+6.6 ps, on a scan chain link).
+
+From the RTL freeze on, an RTL change needs a reason from a report, a review or a failing test. runs/runs.rst lists every layout run, and runs/ holds the record of each run that decided something.
+
+## Using the repository
+
+You need the installed place-and-route, synthesis, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with the ASAP7 platform, and the sign-off command `signoff`, which is required: only its `SIGNOFF PASS` signs the block off.
+
+| Command | What it does |
+|---|---|
+| `make` | technology set-up, synthesis, floorplan, placement, clock tree, routing and GDS in build/flow |
+| `make ci` | the test command: what CI runs (bench, mutants, flow through global placement, checks, equivalence, early sign-off) |
+| `make signoff` | the whole flow from a clean build, then the whole sign-off run and the project's own scripts |
+| `make picture` | the layout picture of the routed block |
+| `make views` | the hand-off views in build/views: GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist and SDC |
+
+`build/` is where every result goes. Nothing in it is committed.
+
+The documents are in doc/: the specification (doc/specification.rst), the interface with ports and registers (doc/interface.rst), the integration notes (doc/integration.rst), the verification guide (doc/verification.rst) and the design review (doc/design_review.rst). runs/ holds the record of each run that decided something.
