@@ -42,12 +42,13 @@ $(STAMPS)/%.sha256: FORCE
 # Technology set-up
 
 PLATFORM_MK := $(PLATFORM_OUT)/platform.mk
-STAMP_INPUTS_platform := scripts/platform/make_platform.tcl $(KIT)/config.mk
+LAYER_RC := flow/layer_rc.tcl
+STAMP_INPUTS_platform := scripts/platform/make_platform.tcl $(KIT)/config.mk $(LAYER_RC)
 
 platform: $(PLATFORM_MK)
 
 $(PLATFORM_MK): $(STAMPS)/platform.sha256
-	tclsh scripts/platform/make_platform.tcl $(KIT) $(PLATFORM_OUT)
+	tclsh scripts/platform/make_platform.tcl $(KIT) $(PLATFORM_OUT) $(LAYER_RC)
 	@echo "$$(date -u +%FT%TZ) platform: set-up written to $(PLATFORM_OUT)" >> $(STATUS)
 
 FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
@@ -120,13 +121,14 @@ STAMP_INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_CONFIG) flow/constraints/flow.
                           flow/scripts/floorplan_plan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl \
                           flow/scripts/supply_connect.tcl \
                           $(STAMPS)/platform.sha256
-STAMP_INPUTS_place := $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/scripts/scan_stitch.tcl \
+STAMP_INPUTS_place := $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(LAYER_RC) flow/scripts/scan_stitch.tcl \
                       flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl \
-                      flow/scripts/global_place_post.tcl flow/scripts/resize_post.tcl flow/scripts/detail_place_post.tcl
-STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+                      flow/scripts/global_place_post.tcl flow/scripts/resize_post.tcl flow/scripts/detail_place_post.tcl \
+                      flow/scripts/rc_estimates.tcl
+STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG) $(LAYER_RC) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/global_route_pre.tcl flow/scripts/floorplan_plan.tcl \
                     flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl
-STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/scripts/global_route_pre.tcl \
+STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(LAYER_RC) flow/scripts/global_route_pre.tcl flow/scripts/rc_estimates.tcl \
                     flow/scripts/global_route_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/supply_connect.tcl
 STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/scripts/detail_route_pre.tcl \
@@ -206,7 +208,7 @@ $(PICTURE): $(STAMPS)/picture.sha256
 
 # Sign-off: the sign-off command on the final DEF and GDS, then the project's own checks, whose make
 # targets are listed in SIGNOFF_CHECKS
-SIGNOFF_CHECKS ?= check-cells check-vt-share scan-shift fourstate
+SIGNOFF_CHECKS ?= check-cells check-vt-share scan-shift fourstate layer-rc-check stage-guards
 
 signoff: $(FLOW_OUT)/final.done
 	@echo "$$(date -u +%FT%TZ) signoff: whole run started" >> $(STATUS)
@@ -440,4 +442,75 @@ views-check-rejects:
 	    echo "views-check-rejects: the check passed a slow model given as the fast one"; exit 1; \
 	else \
 	    echo "views-check-rejects: the misplaced model was refused, as it must be"; \
+	fi
+
+# ---------------------------------------------------------------------------------------------------
+# Layer RC table, fitted to OpenRCX extraction of a routed run and checked on the final run
+
+.PHONY: layer-rc-data layer-rc-fit layer-rc-check layer-rc-check-rejects
+
+RC_OUT := $(FLOW_OUT)/rc
+RC_RUN ?= the current run
+RC_SCRIPT := scripts/layer_rc.py
+RC_LEFS = $(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)
+RC_ARGS = --grt $(ORFS_RESULTS)/rc_global_routing --place $(ORFS_RESULTS)/rc_placement \
+          --extracted $(RC_OUT)/extracted.spef
+
+ifneq ($(filter layer-rc%,$(MAKECMDGOALS)),)
+ifeq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
+include $(PLATFORM_MK)
+endif
+endif
+
+# OpenRCX, in OpenROAD, on the final DEF; the estimates were written by placement and global routing
+layer-rc-data: $(FLOW_OUT)/final.done
+	@mkdir -p $(RC_OUT)
+	RC_LEFS="$(RC_LEFS)" RC_DEF=$(ORFS_RESULTS)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	RC_SPEF=$(RC_OUT)/extracted.spef openroad -exit -no_init -threads $(THREADS) flow/scripts/rc_extract.tcl \
+	    > $(RC_OUT)/extract.log 2>&1 || { tail -20 $(RC_OUT)/extract.log; exit 1; }
+	@tail -1 $(RC_OUT)/extract.log
+
+# Write a new table from the current run (by hand, with RC_RUN naming the run); the kit's table gives
+# M1 and the vias' ratios
+layer-rc-fit: layer-rc-data
+	python3 $(RC_SCRIPT) fit $(RC_ARGS) --kit $(KIT)/setRC.tcl --table $(LAYER_RC) --run "$(RC_RUN)"
+
+# Estimated against extracted capacitance, within 5% on every routing layer and at placement
+layer-rc-check: layer-rc-data
+	python3 $(RC_SCRIPT) check $(RC_ARGS) --run "$(RC_RUN)" --report $(RC_OUT)/check.rpt
+
+# Estimate the global routes again from their guides with a table whose M4 capacitance is 20% low,
+# which the check must refuse
+layer-rc-check-rejects: layer-rc-data
+	RC_MODE=global_routing RC_DB=$(ORFS_RESULTS)/5_1_grt.odb RC_GUIDES=$(ORFS_RESULTS)/route.guide \
+	RC_TABLE=$(abspath tests/cases/bad_layer_rc.tcl) RC_OUT=$(RC_OUT)/rejects RC_LIBS="$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIB)" \
+	$(PNR_RUN) flow/scripts/rc_estimates.tcl > $(RC_OUT)/rejects.log 2>&1 || { tail -20 $(RC_OUT)/rejects.log; exit 1; }
+	@if python3 $(RC_SCRIPT) check --grt $(RC_OUT)/rejects --place $(ORFS_RESULTS)/rc_placement \
+	    --extracted $(RC_OUT)/extracted.spef --run "bad table"; then \
+	    echo "layer-rc-check-rejects: the check passed a table with M4 20% low"; exit 1; \
+	else \
+	    echo "layer-rc-check-rejects: the bad table was refused, as it must be"; \
+	fi
+
+# ---------------------------------------------------------------------------------------------------
+# Stage guards: the slack that placement, the clock tree and global routing must each show
+
+.PHONY: stage-guards stage-guards-rejects
+
+GUARDS := flow/stage_guards.txt
+GUARDS_RUN = python3 scripts/stage_guards.py --guards $(GUARDS)
+
+stage-guards: $(FLOW_OUT)/final.done
+	$(GUARDS_RUN) --reports $(ORFS_REPORTS) --report $(FLOW_OUT)/stage_guards.rpt
+
+# Run the check on copies of the summaries whose clock-tree setup slack lies 1 ps below its guard,
+# which it must refuse
+stage-guards-rejects: $(FLOW_OUT)/final.done
+	@rm -rf $(FLOW_OUT)/guards_damaged && mkdir -p $(FLOW_OUT)/guards_damaged
+	cp $(ORFS_REPORTS)/*_summary.txt $(FLOW_OUT)/guards_damaged/
+	python3 tests/cases/lower_cts_setup.py $(GUARDS) $(FLOW_OUT)/guards_damaged/4_cts_summary.txt
+	@if $(GUARDS_RUN) --reports $(FLOW_OUT)/guards_damaged; then \
+	    echo "stage-guards-rejects: the check passed a clock tree below its setup guard"; exit 1; \
+	else \
+	    echo "stage-guards-rejects: the stage below its guard was refused, as it must be"; \
 	fi

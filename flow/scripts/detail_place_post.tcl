@@ -10,3 +10,7 @@ write_def $::env(RESULTS_DIR)/3_place.def
 estimate_parasitics -placement
 set ::report_stage 3_place
 source [file join [file dirname [info script]] timing_report.tcl]
+
+# Estimates for the layer RC table's fit and check
+set ::rc_mode placement
+source [file join [file dirname [info script]] rc_estimates.tcl]

@@ -28,3 +28,7 @@ estimate_parasitics -global_routing
 set ::report_stage 5_1_grt
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+
+# Estimates for the layer RC table's fit and check
+set ::rc_mode global_routing
+source [file join [file dirname [info script]] rc_estimates.tcl]

@@ -1,12 +1,15 @@
 # ASAP7 technology set-up
 #
-# Usage: tclsh make_platform.tcl KIT_DIR OUT_DIR
+# Usage: tclsh make_platform.tcl KIT_DIR OUT_DIR LAYER_RC_TABLE
+#
+# The layer RC table, fitted to extraction, takes the place of the kit's setRC.tcl, which the layout
+# flow sources at every stage.
 
-if {[llength $argv] != 2} {
-    puts stderr "usage: tclsh make_platform.tcl KIT_DIR OUT_DIR"
+if {[llength $argv] != 3} {
+    puts stderr "usage: tclsh make_platform.tcl KIT_DIR OUT_DIR LAYER_RC_TABLE"
     exit 2
 }
-lassign $argv kit out
+lassign $argv kit out layer_rc
 set kit [file normalize $kit]
 set out [file normalize $out]
 set platform $out/asap7
@@ -53,10 +56,13 @@ file delete -force $platform
 file mkdir $platform/lib/NLDM $platform/lef $platform/gds
 
 # Copy the kit's small set-up files whole
-foreach item {KLayout drc openRoad verilog yoSys liberty_suppressions.tcl setRC.tcl fastroute.tcl
+foreach item {KLayout drc openRoad verilog yoSys liberty_suppressions.tcl fastroute.tcl
               rcx_patterns.rules constraints.sdc} {
     copy_into $kit/$item $platform/$item
 }
+if {![file isfile $layer_rc]} { fail "missing layer RC table: $layer_rc" }
+file copy $layer_rc $platform/setRC.tcl
+puts "platform: layer RC table $layer_rc installed as setRC.tcl"
 
 # Copy three thresholds at three corners, and the macro
 set libraries {}
