@@ -416,10 +416,18 @@ $(VIEWS_WORK)/func_model.sdc: $(VIEWS_SDC)
 
 # Each corner has a session of its own, because with several corners loaded the fast model would get
 # the slow clock-to-output
+# OpenRCX, in OpenROAD, on the final DEF, with the kit's one set of rules for every corner
+$(VIEWS_WORK)/openrcx.spef: $(ORFS_RESULTS)/6_final.def flow/scripts/rc_extract.tcl $(PLATFORM_MK)
+	@mkdir -p $(VIEWS_WORK)
+	RC_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
+	RC_DEF=$(ORFS_RESULTS)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_SPEF=$@ \
+	openroad -exit -no_init -threads $(THREADS) flow/scripts/rc_extract.tcl > $(VIEWS_WORK)/openrcx.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/openrcx.log; exit 1; }
+
 $(VIEWS_OUT)/$(TOP)_%.lib $(VIEWS_OUT)/$(TOP)_%.spef: $(ORFS_RESULTS)/6_final.odb $(VIEWS_WORK)/func_model.sdc \
-                                                  flow/scripts/views.tcl $(PLATFORM_MK)
+                                                  $(VIEWS_WORK)/openrcx.spef flow/scripts/views.tcl $(PLATFORM_MK)
 	cd $(VIEWS_WORK) && VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/func_model.sdc) \
-	VIEWS_LIBS="$(VIEWS_LIBS_$*) $(PLATFORM_MACRO_LIB)" VIEWS_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	VIEWS_LIBS="$(VIEWS_LIBS_$*) $(PLATFORM_MACRO_LIB)" VIEWS_SPEF=$(abspath $(VIEWS_WORK)/openrcx.spef) \
 	$(VIEWS_RUN) > $*.log 2>&1 || { tail -20 $*.log; exit 1; }
 	@grep '^worst slack' $(VIEWS_WORK)/$*.log
 	@echo "$$(date -u +%FT%TZ) views: $* model and parasitics, $$(grep '^worst slack' $(VIEWS_WORK)/$*.log | tr '\n' ' ')" \

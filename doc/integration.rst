@@ -29,15 +29,15 @@ Clocks and resets
 
 ``dsp_clk`` (1.0 GHz) and ``hclk`` (250 MHz) are asynchronous to each other. Both resets are active low and must be deasserted synchronously to their own clock at the pin. ``dsp_rst_n`` is timed like the transmit symbols (550 ps from outside the block) and ``hresetn`` like the register interface (1.8 ns).
 
-The clock trees are built inside the block from the ``dsp_clk`` pin on the west edge and the ``hclk`` pin on the south edge. The figures below are those of run 8 at the clock tree stage, in ps, with derates.
+The clock trees are built inside the block from the ``dsp_clk`` pin on the west edge and the ``hclk`` pin on the south edge. The figures below are those of run 19 at the clock tree stage, in ps, with derates.
 
 =========  ======  =========  =========  ===========  ======  ======
 Clock      Corner  Registers  Earliest   Mean         Latest  Spread
 =========  ======  =========  =========  ===========  ======  ======
-dsp_clk    slow    7,107      171.3      193.1        219.0   47.7
-dsp_clk    fast    7,107      112.2      127.6        146.8   34.6
-hclk       slow    1,282      127.8      147.1        166.0   38.2
-hclk       fast    1,282      83.5       95.9         109.7   26.1
+dsp_clk    slow    7,107      174.4      195.9        225.6   51.2
+dsp_clk    fast    7,107      111.2      126.6        148.8   37.6
+hclk       slow    1,282      126.1      142.5        158.6   32.4
+hclk       fast    1,282      81.8       92.4         104.8   23.0
 =========  ======  =========  =========  ===========  ======  ======
 
 The eight SRAM clock pins hang on the register tree and are clocked a little ahead of their registers, which helps hold at the SRAM inputs. The port budgets below count from the mean arrival, so a top-level tree should deliver the clock to the block's pin balanced against that mean insertion delay.
@@ -92,8 +92,32 @@ File                        Contents and origin
 ``echo_canceller.sdc``      The functional-mode constraints, a copy of the block's own
 ==========================  ======================================================================
 
-Each timing model is written by ``write_timing_model`` in a session that loads one corner alone, because with several corners loaded the fast model gets the slow clock-to-output and hides hold at the top. The session extracts the routed block with the platform's OpenRCX rules, writes the corner's SPEF, reads it back and applies the functional constraints on the built trees. Those constraints are the block's own without the ``set_driving_cell`` line, because ``write_timing_model`` can count the clock port's driving cell into every arc. ASAP7 has a single set of extraction rules, so the three SPEF files hold the same parasitics under the names of their corners.
+Each timing model is written by ``write_timing_model`` in a session that loads one corner alone, because with several corners loaded the fast model gets the slow clock-to-output and hides hold at the top. The parasitics are OpenRCX's extraction of the final DEF, in OpenROAD, with the kit's rules, which is the extraction that sign-off uses; the router's own extraction read 10.2% more capacitance and 5.1% more resistance than OpenRCX on run 19, so it is not used for the views. The session reads that SPEF and applies the functional constraints on the built trees. Those constraints are the block's own without the ``set_driving_cell`` line, because ``write_timing_model`` can count the clock port's driving cell into every arc. ASAP7 has a single set of extraction rules, so the three SPEF files hold the same parasitics under the names of their corners. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``, so the models may be tighter than the block on those paths.
 
 The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. Note that the block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, by about 17 ps on ``rx_valid`` at SS, but not in their clock-to-output arcs. A top that derates every cell derates those setup and hold arcs once more.
 
 ``make views`` ends with ``make views-check``, which loads the three models in OpenSTA with the kit's libraries, compares their pins and the abstract's with the ports of the netlist, and times a small top in which a kit flip-flop on ``dsp_clk`` drives ``rx_valid`` and another takes ``out_valid``. Every corner must give constrained setup and hold paths into and out of the block, and the clock-to-output at ``out_valid`` must fall from SS to TT to FF. ``make views-check-rejects`` gives the check the slow model under the fast model's name, which it must refuse.
+
+Flow results for the next blocks
+--------------------------------
+
+Four results of this block's flow are meant to be reused by the blocks that follow on ASAP7. Each is rebuilt or checked by make from the repository.
+
+=======================  ==================================  =========================================================
+Result                   Where                               How it was made and how it is held
+=======================  ==================================  =========================================================
+Technology set-up        ``make platform``, build/platform   Generated from the installed kit: RVT, LVT and SLVT at
+                                                             SS, TT and FF, the SRAM's views, signals on M1 to M7.
+Approved cell list       build/platform/approved_cells.txt   Derived from the kit's Liberty cells without xp33 drive
+                                                             strengths and non-scan flops; ``make check-cell-list``.
+Layer RC table           flow/layer_rc.tcl                   Fitted by ``make layer-rc-fit`` to OpenRCX extraction of
+                                                             run 18; ``make layer-rc-check`` holds a run's placement
+                                                             and global-route estimates within 5% of OpenRCX on every
+                                                             routing layer (run 19: -0.2 to -2.8%).
+Stage guard table        flow/stage_guards.txt               Least setup and hold slack at placement, clock tree and
+                                                             global route, set from run 18 against the sign-off of
+                                                             run 17; ``make stage-guards`` holds a run to it.
+=======================  ==================================  =========================================================
+
+The layer RC table replaces the kit's, which estimated signal capacitance 15 to 22% above OpenRCX on every routing layer of this block. Its rows are fitted on signal nets grouped by the layer that carries most of their length; clock nets, which keep double spacing on M5 to M7, are reported by the check and not judged (run 19: 7.7% above OpenRCX at global route). Resistance is fitted too and reported, not judged: the extraction gives the vias about a tenth of the kit's values. A block with another layer use or density should run ``make layer-rc-check`` on its own first routed run before it relies on the table, and refit with ``make layer-rc-fit`` if a layer lies outside 5%.
+

@@ -21,12 +21,11 @@ if {$corner eq "abstract"} {
     exit 0
 }
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $out_dir/${top}_$corner.spef
+# Parasitics: OpenRCX's extraction of the routed block, which sign-off also uses. The router's own
+# extraction read 10% more capacitance on run 19, so the views take OpenRCX's.
+file copy -force $::env(VIEWS_SPEF) $out_dir/${top}_$corner.spef
 read_spef $out_dir/${top}_$corner.spef
-puts "views: $corner parasitics written to $out_dir/${top}_$corner.spef"
+puts "views: $corner parasitics from [file tail $::env(VIEWS_SPEF)] written to $out_dir/${top}_$corner.spef"
 
 # Apply the functional constraints on the built trees
 set ::clock_tree_built 1
