@@ -201,7 +201,7 @@ picture: $(PICTURE)
 
 $(PICTURE): $(STAMPS)/picture.sha256
 	PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
-	PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_WIDTH=$(or $(PICTURE_WIDTH),520) PICTURE_FILE=$@ \
+	PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_WIDTH=$(or $(PICTURE_WIDTH),420) PICTURE_FILE=$@ \
 	$(PICTURE_RUN) flow/scripts/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -5 $(FLOW_OUT)/picture.log; exit 1; }
 	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; \
 	if [ $$size -ge 300000 ]; then echo "picture: over 300 KB, draw it narrower"; rm -f $@; exit 1; fi

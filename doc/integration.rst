@@ -115,8 +115,8 @@ Layer RC table           flow/layer_rc.tcl                   Fitted by ``make la
                                                              and global-route estimates within 5% of OpenRCX on every
                                                              routing layer (run 19: -0.2 to -2.8%).
 Stage guard table        flow/stage_guards.txt               Least setup and hold slack at placement, clock tree and
-                                                             global route, set from run 18 against the sign-off of
-                                                             run 17; ``make stage-guards`` holds a run to it.
+                                                             global route, set from runs 18 and 19 against their
+                                                             sign-off runs; ``make stage-guards`` holds a run to it.
 =======================  ==================================  =========================================================
 
 The layer RC table replaces the kit's, which estimated signal capacitance 15 to 22% above OpenRCX on every routing layer of this block. Its rows are fitted on signal nets grouped by the layer that carries most of their length; clock nets, which keep double spacing on M5 to M7, are reported by the check and not judged (run 19: 7.7% above OpenRCX at global route). Resistance is fitted too and reported, not judged: the extraction gives the vias about a tenth of the kit's values. A block with another layer use or density should run ``make layer-rc-check`` on its own first routed run before it relies on the table, and refit with ``make layer-rc-fit`` if a layer lies outside 5%.

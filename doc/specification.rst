@@ -305,12 +305,21 @@ Residual to rotated replica              at most 14 cycles (10)   testbench phas
 Echo reduction after convergence         at least 20 dB           testbench convergence run
 SLVT share of instances                  at most 28%              project script on the routed block
 Static IR drop                           at most 2% per rail      sign-off, 3 mW per SRAM
+Layer RC table                           estimated net            ``make layer-rc-check`` on the
+                                         capacitance within 5%    final run, at placement and on
+                                         of OpenRCX on every      every routing layer at global
+                                         routing layer            route
+Stage guards                             each stage's slack at    ``make stage-guards`` on the final
+                                         least its guard          run, at placement, clock tree and
+                                                                  global route
 =======================================  =======================  =====================================
+
+The layer RC table (flow/layer_rc.tcl) gives the placement and global-route estimates their resistance and capacitance per um for each layer, fitted to OpenRCX extraction of a routed run; it takes the place of the kit's table in the technology set-up. The stage guard table (flow/stage_guards.txt) gives the least setup slack at SS and hold slack at SS and FF that placement, the clock tree and global routing must each show, set from the loss of slack between each stage and sign-off in earlier runs.
 
 The echo reduction is the ratio of the echo power at the input to the power of the cancelled output minus the far-end signal, over 2,048 words after convergence. The operand widths above set it: the 8-bit phasor, the 10-bit tap values and the 11-bit replica leave a quantization floor near -40 dB of a full-scale echo, which leaves 20 dB of margin on the target.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3f05ed5. A change to it from there on needs a reason from a report, a review or a failing test, and its commit names that reason. At the frozen RTL, 52% starting utilization gives a core of 207.36 x 129.60 um (26,874 um2) and a die of 211.68 x 133.92 um (28,348 um2).
+The RTL is frozen at commit 29d2b98, whose files are those of the freeze in the project's earlier history (commit 3f05ed5 there, which this repository does not hold). A change to it from there on needs a reason from a report, a review or a failing test, and its commit names that reason. At the frozen RTL, 52% starting utilization gives a core of 207.36 x 129.60 um (26,874 um2) and a die of 211.68 x 133.92 um (28,348 um2).
 

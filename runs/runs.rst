@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every layout run that decided something, in order. Timing is at the slow corner (setup and hold) and the fast corner (hold), in ps, from the flow's own reports after extraction at the stage reached. From run 12 on the flow's own constraints take inputs 10 or 20 ps earlier for hold than sign-off does, so their fast-corner hold reads that much low on input paths (sign-off measured +6.6 ps on run 17). Overflow is that of global routing, DRC the router's violations after detailed routing. Area is the core area, and instances exclude fill.
+Every layout run that decided something, in order. Timing is at the slow corner (setup and hold) and the fast corner (hold), in ps, from the flow's own reports after extraction at the stage reached. From run 12 on the flow's own constraints take inputs 10 or 20 ps earlier for hold than sign-off does, so their fast-corner hold reads that much low on input paths (sign-off measured +6.6 ps on run 17). Overflow is that of global routing, DRC the router's violations after detailed routing. Area is the core area, and instances exclude fill. The flow's final figures come from the router's own extraction, which read 10.2% more capacitance than OpenRCX on run 19; sign-off extracts with OpenRCX.
+
+The records of runs 0 to 17 name commits of the project's earlier history, which this repository does not hold. Its own history starts with the files of run 17 (commits 734f0e7 to e123963), and run 18 rebuilt run 17 from them.
 
 =====  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 Run    Stage   Setup     TNS     Hold slow  Hold fast  Overflow  DRC  Core um2    Instances  Note
@@ -24,6 +26,8 @@ run14  final   +14.8     0       +21.9      -0.0       0         0    26,874    
 run15  final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     every clock net double spacing M5 to M7
 run16  final   +14.9     0       +22.3      -1.8       0         0    26,874      66,444     SRAM lead aimed at 20 ps (too far)
 run17  final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     SRAM lead back at 15 ps; SIGNOFF PASS
+run18  final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     run 17 again on a new machine; RC data
+run19  final   +3.1      0       +22.8      +5.2       0         0    26,874      66,265     layer RC table fitted to OpenRCX
 =====  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -33,3 +37,4 @@ The records:
 * first_full_pass.rst: run 8 through GDS and the whole sign-off run on it.
 * signoff_run8_excerpt.txt and timing_run8_excerpt.txt: the verdicts of the whole sign-off run on run 8 and two of its paths.
 * signoff_pass_run17.rst, signoff_run17_excerpt.txt and timing_run17_excerpt.txt: the whole sign-off run on run 17, which passed.
+* layer_rc_run19.rst: the layer RC table fitted on run 18 and checked on run 19, the stage guard table, and the whole sign-off run on run 19; layer_rc_check_run18_kit.txt, layer_rc_check_run19.txt, stage_guards_run19.txt, signoff_run19_excerpt.txt and timing_run19_excerpt.txt hold the reports.

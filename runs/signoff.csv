@@ -4,16 +4,16 @@ echo_canceller,bench_latency_cycles,4
 echo_canceller,bench_phase_loop_cycles,10
 echo_canceller,bench_symbols_per_cycle,4
 echo_canceller,bench_tracked_frequency_error_pct,-0.16
-echo_canceller,cell_area_um2,8447.3
+echo_canceller,cell_area_um2,8449.27
 echo_canceller,core_area_um2,26873.9
 echo_canceller,die_area_um2,28348.2
 echo_canceller,excepted_endpoints,19818
 echo_canceller,exceptions,9
-echo_canceller,hold_slack_ns,0.006579
+echo_canceller,hold_slack_ns,0.006858
 echo_canceller,max_delays_ns,15
 echo_canceller,period_ns,1
-echo_canceller,power_mw,77.1067
-echo_canceller,setup_slack_ns,0.02291
+echo_canceller,power_mw,77.1161
+echo_canceller,setup_slack_ns,0.011124
 echo_canceller,synth_cells,61665
 echo_canceller,timed_endpoints,43687
-echo_canceller,wire_length_um,384865
+echo_canceller,wire_length_um,383433
