@@ -71,4 +71,4 @@ Placed cells                63,681
 Mutants                     passed; survivors 9, 23, 93, 98
 ==========================  ==========================
 
-The project's own checks on run 19: every cell on the approved list, SLVT on 16.1% of 63,681 cells (limit 28%), and the scan shift simulation and four-state simulation, whose results README.md gives.
+The project's own checks on run 19 passed: every cell on the approved list (146,000 instances with fill), SLVT on 16.1% of 63,681 cells (limit 28%), the scan shift simulation of the routed netlist (16 chains, 8,389 flip-flops, every bit arrived with its chain's length and inversion, 249 s), and the four-state simulation of the RTL (2,084 dsp_clk and 520 hclk cycles).
