@@ -233,6 +233,29 @@ The defaults are ``rtl`` and ``build/fourstate``. It ends with ``FOURSTATE PASS`
 
 On the current RTL the run checks about 2,100 dsp_clk cycles and 520 hclk cycles in about 1 s, and passes. On the copy without the tap reset, ``out_data`` becomes unknown as soon as group 1 is active (about 1,500 failed checks), and the run ends with ``FOURSTATE FAIL`` and exit code 1.
 
+Flow checks
+-----------
+
+Short scripts of the project's own hold the layout flow's results where sign-off does not measure them. Each was run once on a planted fault and refused it.
+
+========================  ==========================================  ==============================================
+Make target               What it holds                               Planted fault (make target ``...-rejects``)
+========================  ==========================================  ==============================================
+``check-cell-list``       the approved cell list: every SDFH and ICG  ``tests/cases/bad_cell_list.txt``
+                          present, no non-scan flop or xp33 cell
+``check-floorplan``       utilization, keep-outs, pin sides, macro    ``tests/cases/bad_floorplan.tcl``
+                          orientation, chains and routing layers
+``check-cells``           every cell of the layout on the list        the list without ``SDFHx1_ASAP7_75t_R``
+``check-vt-share``        SLVT on at most 28% of the cells            ``tests/cases/bad_vt_share.tcl`` (all SLVT)
+``layer-rc-check``        placement and global-route estimates of     ``tests/cases/bad_layer_rc.tcl`` (M4
+                          signal-net capacitance within 5% of         capacitance 20% low): refused on run 19 with
+                          OpenRCX on every routing layer              M4 at -14.4% and M6 at -6.5%
+``stage-guards``          each stage's setup and hold slack at or     ``tests/cases/lower_cts_setup.py`` (clock tree
+                          above flow/stage_guards.txt                 setup 1 ps below its guard): refused
+========================  ==========================================  ==============================================
+
+The layer RC check leaves out clock nets (reported, not judged), nets with no estimated wire, and resistance (reported, not judged). Its planted fault estimates from the saved guides rather than in the flow, which reads about 2% lower on every layer than the flow's own estimate; the M4 fault is far outside that.
+
 What the testbench does not check
 ---------------------------------
 
