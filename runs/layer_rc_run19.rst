@@ -72,3 +72,9 @@ Mutants                     passed; survivors 9, 23, 93, 98
 ==========================  ==========================
 
 The project's own checks on run 19 passed: every cell on the approved list (146,000 instances with fill), SLVT on 16.1% of 63,681 cells (limit 28%), the scan shift simulation of the routed netlist (16 chains, 8,389 flip-flops, every bit arrived with its chain's length and inversion, 249 s), and the four-state simulation of the RTL (2,084 dsp_clk and 520 hclk cycles).
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff`` in a fresh clone of commit e167276, with an empty build folder, rebuilt the technology set-up, synthesis and the layout (the same figures at every stage as run 19, 66,265 instances), then ran the whole sign-off run and the project's own scripts, in 43 minutes in all. Sign-off ended in ``SIGNOFF PASS echo_canceller: 29 passed``, the record check passing 20 of 20 figures against runs/signoff.csv; every own script passed, the layer RC check and the stage guards with the figures above.
+

@@ -31,12 +31,11 @@ The block passed the whole sign-off run (`SIGNOFF PASS`, 28 checks) on layout ru
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, the whole sign-off run on run 19, the layer RC table fitted to OpenRCX (flow/layer_rc.tcl) and the stage guard table (flow/stage_guards.txt), both held on run 19, and the project's own scripts on the same layout: SLVT share, approved cells, the scan shift simulation (16 chains, 8,389 flip-flops) and the four-state simulation. `make views` builds the hand-off views; their parasitics are OpenRCX's.
+Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, the whole sign-off run on run 19, the layer RC table fitted to OpenRCX (flow/layer_rc.tcl) and the stage guard table (flow/stage_guards.txt), both held on run 19, and the project's own scripts on the same layout: SLVT share, approved cells, the scan shift simulation (16 chains, 8,389 flip-flops) and the four-state simulation. `make signoff` from a clean checkout of commit e167276 rebuilt run 19 to the same figures and passed in 43 minutes on 8 threads: `SIGNOFF PASS` with 29 checks (the record check among them, against runs/signoff.csv), then every own script. `make views` builds the hand-off views; their parasitics are OpenRCX's.
 
 Open:
 
 * The planned size of about 50,000 placed instances is missed by about a quarter at two taps per group, the smallest allowed (runs/first_synthesis.rst). The specification gives the corrected size.
-* `make signoff` has not been run from a clean checkout in one piece. Run 19 was built by `make` from committed files, and the sign-off command was then run on its final files.
 * The stage guards were set with run 19's own losses, so run 19 meets them by construction; no later run has tested them yet.
 * Hold at the fast corner is the thinnest margin (+6.9 ps, on a scan link), and setup at SS fell from +22.9 to +11.1 ps once the estimates stopped being pessimistic (runs/layer_rc_run19.rst).
 * The flow's own final report extracts with the router's engine, which reads 10.2% more capacitance than OpenRCX, so its final slack (+3.1 ps) is below sign-off's. The views and sign-off use OpenRCX.
