@@ -31,7 +31,7 @@ The block passed the whole sign-off run (`SIGNOFF PASS`, 28 checks) on layout ru
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, the whole sign-off run on run 19, the layer RC table fitted to OpenRCX (flow/layer_rc.tcl) and the stage guard table (flow/stage_guards.txt), both held on run 19, and the project's own scripts on the same layout: SLVT share, approved cells, the scan shift simulation (16 chains, 8,389 flip-flops) and the four-state simulation. `make signoff` from a clean checkout of commit e167276 rebuilt run 19 to the same figures and passed in 43 minutes on 8 threads: `SIGNOFF PASS` with 29 checks (the record check among them, against runs/signoff.csv), then every own script. `make views` builds the hand-off views; their parasitics are OpenRCX's.
+Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, the whole sign-off run on run 19, the layer RC table fitted to OpenRCX (flow/layer_rc.tcl) and the stage guard table (flow/stage_guards.txt), both held on run 19, and the project's own scripts on the same layout: SLVT share, approved cells, the scan shift simulation (16 chains, 8,389 flip-flops) and the four-state simulation. `make signoff` from a clean checkout of commit e167276 rebuilt run 19 to the same figures and passed in 43 minutes: `SIGNOFF PASS` with 29 checks (the record check among them, against runs/signoff.csv), then every own script. `make views` builds the hand-off views; their parasitics are OpenRCX's.
 
 Open:
 
