@@ -125,13 +125,13 @@ STAMP_INPUTS_place := $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(LAYER_RC)
                       flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl \
                       flow/scripts/global_place_post.tcl flow/scripts/resize_post.tcl flow/scripts/detail_place_post.tcl \
                       flow/scripts/rc_estimates.tcl
-STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG) $(LAYER_RC) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG) $(LAYER_RC) tools/pnr_hooks.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/global_route_pre.tcl flow/scripts/floorplan_plan.tcl \
                     flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl
-STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(LAYER_RC) flow/scripts/global_route_pre.tcl flow/scripts/rc_estimates.tcl \
+STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(LAYER_RC) tools/pnr_hooks.tcl flow/scripts/global_route_pre.tcl flow/scripts/rc_estimates.tcl \
                     flow/scripts/global_route_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/supply_connect.tcl
-STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/scripts/detail_route_pre.tcl \
+STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) tools/pnr_hooks.tcl flow/scripts/detail_route_pre.tcl \
                       flow/scripts/detail_route_post.tcl flow/scripts/supply_connect.tcl
 STAMP_INPUTS_final := $(ORFS_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/scripts/final_report_pre.tcl \
                       flow/scripts/final_report_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \

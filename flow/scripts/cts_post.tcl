@@ -1,5 +1,8 @@
 # After clock tree synthesis
 
+# Commands of the place-and-route tool, by the names that the layout scripts use
+source $::env(TOOL_HOOKS)
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
@@ -48,7 +51,7 @@ proc rule_clock_nets {block} {
     foreach port {dsp_clk hclk} {
         foreach net [dict keys [clock_nets $block $port 1]] {
             assign_ndr -ndr clock -net [$net getName]
-            set_net_routing -layers M5-M7 [get_nets [$net getName]]
+            flow_net_layers [$net getName] M5-M7
             incr count
         }
     }
@@ -176,7 +179,7 @@ detailed_placement
 # Repair setup and hold against the constraints as built. Hold repair pads only the ends that miss the
 # margin: by default it also pads those that just meet it, which took 800 buffers for 100 ends.
 estimate_parasitics -placement
-repair_timing_helper -hold_missed_only
+flow_repair_missed_hold
 detailed_placement
 source [file join [file dirname [info script]] supply_connect.tcl]
 rule_clock_nets $block

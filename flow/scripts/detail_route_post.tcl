@@ -1,8 +1,11 @@
 # After detailed routing
 
+# Commands of the place-and-route tool, by the names that the layout scripts use
+source $::env(TOOL_HOOKS)
+
 # Count what the router's checker and the antenna check leave
 set drc_report $::env(REPORTS_DIR)/5_route_drc_check.rpt
-detailed_route -check_only -output_drc $drc_report
+flow_check_routes $drc_report
 set channel [open $drc_report]
 set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel

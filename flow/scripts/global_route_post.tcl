@@ -1,5 +1,8 @@
 # After global routing
 
+# Commands of the place-and-route tool, by the names that the layout scripts use
+source $::env(TOOL_HOOKS)
+
 # Source the constraints again on the global routes. Port budgets then count from a register near the
 # mean arrival on these wires, where the one chosen on placement estimates lay 10 ps off it after
 # extraction, and input hold missed at sign-off by 5 ps.
@@ -16,7 +19,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing_helper -hold_missed_only
+flow_repair_missed_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
