@@ -6,7 +6,7 @@ The echo canceller removes the reflection of the hub's own transmit signal from 
 
 ## Targets and results
 
-The block passed the whole sign-off run (`SIGNOFF PASS`, 28 checks) on layout run 19, built by `make` from the files of commit 0e9146d, whose layout inputs are unchanged since (RTL frozen at commit 29d2b98). Figures come from that run unless the last column says otherwise. The SRAM's Liberty view is typical only, so every figure that rests on it (SRAM timing and power) is an estimate.
+The block passed the whole sign-off run (`SIGNOFF PASS`, 28 checks) on layout run 19, built by `make` from the files of commit 0e9146d (RTL frozen at commit 29d2b98). Later commits changed no layout input but for commit ce23e76, which moved three router commands behind the tool hooks; the rebuilt databases were byte for byte those of run 19. Figures come from that run unless the last column says otherwise. The SRAM's Liberty view is typical only, so every figure that rests on it (SRAM timing and power) is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
