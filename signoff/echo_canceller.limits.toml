@@ -96,3 +96,9 @@ max = 5
 [[goal]]
 figure = "bench_max_phase_loop_cycles"
 max = 14
+
+# Outline at 52% starting utilization of the frozen RTL: a 1.6:1 core of
+# 207.36 x 129.60 um inside a die of 211.68 x 133.92 um (28,348.2 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 28350
