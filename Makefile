@@ -135,7 +135,7 @@ STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) tools/pnr_hooks
                       flow/scripts/detail_route_post.tcl flow/scripts/supply_connect.tcl
 STAMP_INPUTS_final := $(ORFS_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/scripts/final_report_pre.tcl \
                       flow/scripts/final_report_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
-                      flow/scripts/clock_arrivals.tcl
+                      flow/scripts/clock_arrivals.tcl flow/scripts/rc_extract.tcl flow/constraints/func.sdc
 
 floorplan: $(FLOW_OUT)/floorplan.done
 place: $(FLOW_OUT)/place.done
