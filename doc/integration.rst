@@ -1,10 +1,12 @@
 Integration notes
 =================
 
-The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it and connect it. The ports and registers are in the interface specification, and the function in the echo canceller specification.
+The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. The released layout is layout run 19, and every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
 
 Outline and pins
 ----------------
+
+The outline and the pins below are those of the final layout of run 19. Positions are in um from the die's south-west corner, measured along the edge.
 
 =================  ===========================================================
 Item               Value
@@ -13,111 +15,203 @@ Die                211.68 x 133.92 um (west to east, south to north)
 Core               207.36 x 129.60 um, 2.16 um inside the die on every side
 Signal layers      M2 to M7 (M1 for cell pins and rails)
 Supply layers      M8 and M9 carry the supply alone
-Supply pins        VDD and VSS on M9 straps, 1.6 um wide, at a 21.6 um pitch
-West edge          ``dsp_clk`` (middle), ``dsp_rst_n``, ``rx_valid``, ``rx_data``,
-                   ``tx_symbols`` (next to the SRAM band in the north)
-East edge          ``out_valid``, ``out_data``, each bit at the height of the
-                   matching ``rx_data`` bit
-South edge         ``hclk``, ``hresetn``, ``ahb_*``, ``scan_en``, ``scan_in``,
-                   ``scan_out``
+Signal pins        469, on M4 on the west and east edges and on M5 on the
+                   south edge, none on the north edge
 =================  ===========================================================
 
-The receive bus passes straight through the block, so adjacent blocks in a west-to-east chain can abut without crossing wires. Route the chip's M9 supply straps on the block's 21.6 um pitch so that they land on the block's pins.
+=====  ======================================  =====  ===============================================
+Edge   Ports                                   Layer  Position
+=====  ======================================  =====  ===============================================
+West   ``rx_data``                             M4     y 14.56 to 79.36, 20 bits at the height of each
+                                                      of the eight lane rows
+West   ``dsp_rst_n``, ``dsp_clk``,             M4     y 66.01, 66.97 and 67.93, the middle of the edge
+       ``rx_valid``
+West   ``tx_symbols``                          M4     y 92.94 to 128.56, beside the SRAM band
+East   ``out_data``                            M4     each bit at the height of the matching
+                                                      ``rx_data`` bit
+East   ``out_valid``                           M4     y 66.97
+South  ``scan_en``, ``scan_in``, ``scan_out``  M5     ``scan_en`` at x 6.49, chains 0 to 7 at x 11.15
+                                                      to 80.80 and chains 8 to 15 at x 135.52 to
+                                                      205.21, each ``scan_in`` beside its ``scan_out``
+South  ``ahb_*``, ``hclk``, ``hresetn``        M5     x 83.05 to 128.65, with ``hclk`` at 96.49 and
+                                                      ``hresetn`` at 96.97
+=====  ======================================  =====  ===============================================
 
-Clocks and resets
------------------
+The receive bus passes straight through the block, so adjacent blocks in a west-to-east chain can abut without crossing wires.
 
-``dsp_clk`` (1.0 GHz) and ``hclk`` (250 MHz) are asynchronous to each other. Both resets are active low and must be deasserted synchronously to their own clock at the pin. ``dsp_rst_n`` is timed like the transmit symbols (550 ps from outside the block) and ``hresetn`` like the register interface (1.8 ns).
+Supply
+------
 
-The clock trees are built inside the block from the ``dsp_clk`` pin on the west edge and the ``hclk`` pin on the south edge. The figures below are those of run 19 at the clock tree stage, in ps, with derates.
+The block has one supply, VDD at 0.7 V (typical), with VSS. Its supply pins are the M9 straps of its own grid, each 1.6 um wide and running the core's height (y 2.15 to 131.77). In the final layout of run 19 each net has ten straps at a 21.6 um pitch:
 
-=========  ======  =========  =========  ===========  ======  ======
-Clock      Corner  Registers  Earliest   Mean         Latest  Spread
-=========  ======  =========  =========  ===========  ======  ======
-dsp_clk    slow    7,107      174.4      195.9        225.6   51.2
-dsp_clk    fast    7,107      111.2      126.6        148.8   37.6
-hclk       slow    1,282      126.1      142.5        158.6   32.4
-hclk       fast    1,282      81.8       92.4         104.8   23.0
-=========  ======  =========  =========  ===========  ======  ======
+=====  =====  ==============================================
+Net    Layer  Strap centres (x, um)
+=====  =====  ==============================================
+VDD    M9     9.36 + 21.6 k, k = 0 to 9 (9.36 to 203.76)
+VSS    M9     6.16 + 21.6 k, k = 0 to 9 (6.16 to 200.56)
+=====  =====  ==============================================
 
-The eight SRAM clock pins hang on the register tree and are clocked a little ahead of their registers, which helps hold at the SRAM inputs. The port budgets below count from the mean arrival, so a top-level tree should deliver the clock to the block's pin balanced against that mean insertion delay.
+Route the chip's M9 VDD and VSS straps on the same 21.6 um pitch and at these offsets, so that each lands on a block pin of its own net. The abstract blocks every layer over the whole die, M9 included, so a chip strap over the block must lie on a pin. The sign-off drop (see Power) was computed with every one of these twenty pin shapes held at its ideal voltage, so a strap of the chip that misses a pin leaves the block fed over fewer pins than it was signed off with.
+
+Clocks
+------
+
+``dsp_clk`` (1.0 GHz) and ``hclk`` (250 MHz) are asynchronous to each other. The clock trees are built inside the block from the ``dsp_clk`` pin on the west edge and the ``hclk`` pin on the south edge. The figures below come from the whole sign-off run on run 19, in ps. Each register's arrival is taken midway between its early and its late arrival, with the block's derates, and the mean is the block's insertion delay. Port registers are those with a path from or to a port in the functional mode, and the last column gives the one furthest from the mean. The shift mode gives the same arrivals.
+
+=========  ======  =========  ========  =========  ======  ======  ===============
+Clock      Corner  Registers  Earliest  Mean       Latest  Spread  Port registers
+                                        insertion                  off the mean
+=========  ======  =========  ========  =========  ======  ======  ===============
+dsp_clk    SS      7,107      188.9     196.3      206.3   17.3    7.4 (of 364)
+dsp_clk    FF      7,107      122.9     129.5      137.8   14.9    6.7 (of 364)
+hclk       SS      1,282      140.6     145.4      149.0   8.4     4.8 (of 693)
+hclk       FF      1,282      91.5      95.4       99.4    7.9     3.4 (of 693)
+=========  ======  =========  ========  =========  ======  ======  ===============
+
+At TT the insertion delays are 152.3 ps (``dsp_clk``) and 112.6 ps (``hclk``). The eight SRAM clock pins hang on the register tree and are clocked a little ahead of their registers, which helps hold at the SRAM inputs. The flow's final clock report of run 19 puts them 13 to 23 ps ahead of the ``dsp_clk`` mean at the slow corner.
+
+The port budgets below count from the mean arrival at the block's registers. Your tree must therefore deliver each clock to the block's pin ahead of the top's registers that talk to the block, by the block's insertion delay at every corner: 196.3 ps at SS and 129.5 ps at FF for ``dsp_clk``, and 145.4 ps and 95.4 ps for ``hclk``. If those registers arrive earlier or later than that, the difference comes out of the port budgets, and so does any change of the insertion delay from SS to FF that your own tree does not follow. The timing models carry the insertion delay as arcs (see Views), so a top-level clock tree builder can take it from there.
+
+Resets
+------
+
+Both resets are active low and synchronous. Each acts only on an edge of its own clock, so keep the clock running while the reset is low, and release the reset synchronously to that clock at the pin, within its port budget (``dsp_rst_n`` 550 ps and ``hresetn`` 1.8 ns). Neither reset depends on the other, and either can be asserted alone at any time.
+
+=================================  ===========================================  ===========================================
+Ports                              ``dsp_rst_n`` low alone                      ``hresetn`` low alone
+=================================  ===========================================  ===========================================
+``rx_valid``, ``rx_data``,         Ignored in every cycle with the pin low.     Taken as usual.
+``tx_symbols``
+``out_valid``, ``out_data``        0 for the word of every cycle in reset,      Unchanged. The block goes on cancelling.
+                                   four cycles later. Words taken before the
+                                   reset leave normally.
+``ahb_readyout``, ``ahb_resp``,    Transfers are answered as usual, but         1, 0 and 0 from the first cycle with the
+``ahb_rdata``                      COMMIT and SNAPSHOT get ERROR while STATUS   pin low. No transfer is taken.
+                                   shows DSP_RESET.
+After the release                  Both groups are disabled, so ``out_data``    The register file is at its reset values,
+                                   is ``rx_data`` four cycles later until the   and the dsp_clk domain keeps the
+                                   next commit. The shadow registers keep       configuration that it applied. A transfer
+                                   their values, and CONFIGURED reads 0.        in the first cycle after the release is
+                                                                                accepted.
+=================================  ===========================================  ===========================================
+
+``hresetn`` reaches ``ahb_readyout``, ``ahb_resp`` and ``ahb_rdata`` through logic only, so those outputs follow the pin within the cycle.
+
+At power-up, hold ``dsp_rst_n`` low with ``dsp_clk`` running for at least two ``hclk`` cycles before the first bus transfer. The ``hclk`` side's synchronizers for DSP_RESET, CONFIGURED and the two acknowledges have no reset of their own, because they must follow the dsp_clk domain through an hclk reset, so STATUS, COMMIT_BUSY and SNAPSHOT_BUSY are unknown until the dsp reset has reached them. The testbench starts every run with both resets low, releases ``hresetn`` after 12 ``hclk`` cycles and ``dsp_rst_n`` two ``hclk`` cycles later. The four-state simulation of the RTL releases ``hresetn`` after 6 ``hclk`` cycles and ``dsp_rst_n`` after about 24 ``dsp_clk`` cycles, and finds no unknown output once the resets have acted.
+
+After power-up and after a dsp reset, software enables the groups with a commit. After a dsp reset alone, a COMMIT once DSP_RESET has cleared applies the shadow registers again, since the reset left them as they were. After an hclk reset alone, write the shadow registers again before the next commit, or the commit applies their reset values and disables both groups.
 
 Port budgets
 ------------
 
-The block's timing views assume these delays outside the block, counted from the mean clock arrival at the block's registers. Minimum delays are 0. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
+The block's timing assumes these delays outside the block, counted from the mean clock arrival at the block's registers. Minimum delays are 0. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF. The block's own clock uncertainty is 30 ps for setup on ``dsp_clk``, 100 ps on ``hclk`` and 8 ps for hold on both.
 
-==========================  ========  ===============================
-Ports                       Mode      Outside the block
-==========================  ========  ===============================
-``rx_*``                    func      400 ps of 1.0 ns
-``tx_*``, ``dsp_rst_n``     func      550 ps of 1.0 ns
-``out_*``                   func      450 ps of 1.0 ns
-``ahb_*``, ``hresetn``      func      1.8 ns of 4.0 ns, each way
-``scan_*``                  func      0.5 ns (held still by the chip)
-every port                  shift     3.0 ns of 10 ns, each way
-==========================  ========  ===============================
+=====  ========================================  =======  ======================================
+Mode   Ports                                     Clock    Outside the block
+=====  ========================================  =======  ======================================
+func   ``rx_*``                                  dsp_clk  400 ps of 1.0 ns
+func   ``tx_*``, ``dsp_rst_n``                   dsp_clk  550 ps of 1.0 ns
+func   ``out_*``                                 dsp_clk  450 ps of 1.0 ns
+func   ``ahb_*``, ``hresetn``                    hclk     1.8 ns of 4.0 ns, each way
+func   ``scan_in``, ``scan_out`` of chains 0     dsp_clk  500 ps of 1.0 ns, each way
+       to 12
+func   ``scan_in``, ``scan_out`` of chains 13    hclk     2.0 ns of 4.0 ns, each way
+       to 15
+func   ``scan_en``                                        held at 0, not timed
+shift  every port but the clocks, ``scan_en``    both     3.0 ns of 10 ns, each way
+       included
+=====  ========================================  =======  ======================================
+
+In the shift mode the ports of the dsp_clk side and chains 0 to 12 are timed against ``dsp_clk``, the bus ports and chains 13 to 15 against ``hclk``, and ``scan_en`` against both. The path from ``hresetn`` to ``ahb_readyout`` has no register, so it takes both bus budgets (1.8 ns in and 1.8 ns out of 4.0 ns). In the sign-off run on run 19 it was the worst output path, with 64.0 ps to spare at SS in the functional mode.
 
 Test
 ----
 
-The block has 16 scan chains of SDFH flip-flops, stitched by location: chains 0 to 12 on ``dsp_clk`` (546 or 547 flip-flops each) and chains 13 to 15 on ``hclk`` (427 or 428). No chain crosses between the clocks, so no lockup latch is needed. The SDFH cell has only an inverting output, so a chain inverts the data once per flip-flop: a chain of even length returns the pattern as shifted in, and one of odd length returns it inverted. ``scan_en`` drives every scan enable and the test enable of every clock gate. In shift mode both clocks run at 10 ns.
+The block has 16 scan chains of SDFH flip-flops, 8,389 in all, stitched by location after the first global placement. The chains below are those of run 19 (the flow's scan chain report), and the scan shift simulation of run 19's routed netlist saw every bit arrive with its chain's length and inversion.
+
+====================================  =======  ======  =================
+Chains                                Clock    Length  Output
+====================================  =======  ======  =================
+0, 3, 6, 9                            dsp_clk  546     as shifted in
+1, 2, 4, 5, 7, 8, 10, 11, 12          dsp_clk  547     inverted
+13, 14                                hclk     427     inverted
+15                                    hclk     428     as shifted in
+====================================  =======  ======  =================
+
+No chain crosses between the clocks, so no lockup latch is needed. The SDFH cell has only an inverting output, so a chain inverts the data once per flip-flop, and a chain of odd length returns the pattern inverted. ``scan_en`` drives every scan enable and the test enable of all 48 clock gates. In the shift mode both clocks run at 10 ns. In the functional mode hold ``scan_en`` at 0 and ``scan_in`` still.
 
 Power
 -----
 
-The block has one supply, VDD at 0.7 V (typical) with VSS. In the sign-off run of run 17 the workload (the testbench's sustained run with echo on both groups, 11.0 us) drew 77.1 mW at the typical corner, of which 46.7 mW is the SRAMs' own figure, 3.8 mW the clock trees and 1.2 mW leakage. The static drop on each rail was 1.28% (9.0 mV) of the supply, with each SRAM taken at 3 mW and the rail fed over the block's own M9 pins. This is the block's own drop from its pins, so the chip's grid must keep its share within what is left of the chip's total budget when it lands on the 21.6 um strap pitch.
+In the whole sign-off run on run 19 the workload (the testbench's sustained run with echo on both groups, 11.0 us) drew 77.1 mW at TT. Of this, the eight SRAMs take 46.7 mW, which is their Liberty figure on the workload (2.8 mW each) plus the 3 mW per SRAM that the sign-off configuration adds. The clock trees take 3.8 mW and leakage 1.1 mW.
 
-The SRAM power figures rest on the typical-only Liberty view of the SRAM, so they are estimates.
+The static drop at that power was 1.28% (9.0 mV) on VSS and 1.23% (8.6 mV) on VDD, both worst at the SRAM ``u_history/g_macro[3].u_ram``, with the rails fed over the block's own M9 pins. This is the block's own drop from its pins. The specification allows 2% per rail, and the chip's grid drop to the block's pins adds to the block's own (design review, case R9). The block therefore takes 64% of the budget on VSS and 61% on VDD, which leaves 0.72% (5.0 mV) on VSS and 0.77% (5.4 mV) on VDD for the chip's grid from its supply to the block's M9 pins, which it must reach on the strap pitch and offsets given under Supply.
+
+The SRAM's Liberty view is typical only, so the SRAM power and the drop that rests on it are estimates.
 
 Views
 -----
 
-The views of the routed block are written by ``make views`` into ``build/views``, from the final layout that ``make final`` leaves. Run ``make final`` first, because the target reads that layout and never starts the flow itself. Every view is named after the block (``echo_canceller``).
+The views of the routed block are written by ``make views`` into ``build/views``, from the final layout that ``make final`` leaves. Run ``make final`` first, because the target reads that layout and never starts the flow itself. Every view is named after the block (``echo_canceller``), and a timing model also after its mode and corner.
 
-==========================  ======================================================================
-File                        Contents and origin
-==========================  ======================================================================
-``echo_canceller.gds``      The merged layout, copied from the final GDS
-``echo_canceller.lef``      Abstract written by the router's ``write_abstract_lef`` with
-                            ``-bloat_occupied_layers``: 469 signal pins on M4 and M5, VDD and
-                            VSS on the eleven M9 straps each, and every layer blocked over the die
-``echo_canceller_ss.lib``   Timing model at the slow corner (SS, 0.63 V, 100 C)
-``echo_canceller_tt.lib``   Timing model at the typical corner (TT, 0.70 V, 25 C)
-``echo_canceller_ff.lib``   Timing model at the fast corner (FF, 0.77 V, 0 C)
-``echo_canceller_ss.spef``  Parasitics for the slow corner
-``echo_canceller_tt.spef``  Parasitics for the typical corner
-``echo_canceller_ff.spef``  Parasitics for the fast corner
-``echo_canceller.v``        The final netlist, copied
-``echo_canceller.sdc``      The functional-mode constraints, a copy of the block's own
-==========================  ======================================================================
+===============================  ======================================================================
+File                             Contents and origin
+===============================  ======================================================================
+``echo_canceller.gds``           The merged layout, copied from the final GDS
+``echo_canceller.lef``           Abstract written by the router's ``write_abstract_lef`` with
+                                 ``-bloat_occupied_layers``: on run 19, 469 signal pins on M4 and M5,
+                                 VDD and VSS on their ten M9 straps each, and every layer blocked
+                                 over the die
+``echo_canceller_func_ss.lib``   Timing model of the functional mode at SS (0.63 V, 100 C)
+``echo_canceller_func_tt.lib``   Timing model of the functional mode at TT (0.70 V, 25 C)
+``echo_canceller_func_ff.lib``   Timing model of the functional mode at FF (0.77 V, 0 C)
+``echo_canceller_shift_ss.lib``  Timing model of the shift mode at SS
+``echo_canceller_shift_tt.lib``  Timing model of the shift mode at TT
+``echo_canceller_shift_ff.lib``  Timing model of the shift mode at FF
+``echo_canceller_ss.spef``       Parasitics for SS
+``echo_canceller_tt.spef``       Parasitics for TT
+``echo_canceller_ff.spef``       Parasitics for FF
+``echo_canceller.v``             The final netlist, copied
+``echo_canceller_func.sdc``      The functional-mode constraints, a copy of the block's own
+``echo_canceller_shift.sdc``     The shift-mode constraints, a copy of the block's own
+===============================  ======================================================================
 
-Each timing model is written by ``write_timing_model`` in a session that loads one corner alone, because with several corners loaded the fast model gets the slow clock-to-output and hides hold at the top. The parasitics are OpenRCX's extraction of the final DEF, in OpenROAD, with the kit's rules, which is the extraction that sign-off uses; the router's own extraction read 10.2% more capacitance and 5.1% more resistance than OpenRCX on run 19, so it is not used for the views. The session reads that SPEF and applies the functional constraints on the built trees. Those constraints are the block's own without the ``set_driving_cell`` line, because ``write_timing_model`` can count the clock port's driving cell into every arc. ASAP7 has a single set of extraction rules, so the three SPEF files hold the same parasitics under the names of their corners. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``, so the models may be tighter than the block on those paths.
+Each timing model is written by ``write_timing_model`` in a session that loads one corner alone, because with several corners loaded the fast model gets the slow clock-to-output and hides hold at the top. The session reads the corner's SPEF and applies the constraints of the model's mode on the built trees. Those constraints are the block's own without the ``set_driving_cell`` line, because ``write_timing_model`` can count the clock port's driving cell into every arc. The parasitics are OpenRCX's extraction of the final DEF, in OpenROAD, with the kit's rules, which is the extraction that sign-off uses. The router's own extraction read 10.2% more capacitance and 5.1% more resistance than OpenRCX on run 19, so it is not used for the views. ASAP7 has a single set of extraction rules, so the three SPEF files hold the same parasitics under the names of their corners.
 
-The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. Note that the block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, by about 17 ps on ``rx_valid`` at SS, but not in their clock-to-output arcs. A top that derates every cell derates those setup and hold arcs once more.
+The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. The block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, but not in their clock-to-output arcs. A top that derates every cell derates those setup and hold arcs once more. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``.
 
-``make views`` ends with ``make views-check``, which loads the three models in OpenSTA with the kit's libraries, compares their pins and the abstract's with the ports of the netlist, and times a small top in which a kit flip-flop on ``dsp_clk`` drives ``rx_valid`` and another takes ``out_valid``. Every corner must give constrained setup and hold paths into and out of the block, and the clock-to-output at ``out_valid`` must fall from SS to TT to FF. ``make views-check-rejects`` gives the check the slow model under the fast model's name, which it must refuse.
+.. Place for the paragraph on where the models of each mode are tighter or looser than the block.
+
+``make views`` ends with ``make views-check``, which loads the three models of each mode in OpenSTA with the kit's libraries, compares their pins and the abstract's with the ports of the netlist, and times a small top in which kit flip-flops on ``dsp_clk`` drive ``rx_valid`` and take ``out_valid``. Every corner must give constrained setup and hold paths into and out of the block, and the clock-to-output at ``out_valid`` must fall from SS to TT to FF. In the shift mode the top also drives ``scan_en``, which must be timed, while the functional models must have no arc on it, because that mode holds it at 0. ``make views-check-rejects`` gives the check the slow functional model under the fast one's name, and a functional model under a shift model's name, and the check must refuse both.
 
 Flow results for the next blocks
 --------------------------------
 
-Four results of this block's flow are meant to be reused by the blocks that follow on ASAP7. Each is rebuilt or checked by make from the repository.
+Four results of this block's flow are meant to be reused by the blocks that follow on ASAP7. Each is rebuilt or checked by make from the repository, and each check has a ``-rejects`` target that runs it on a planted fault.
 
 =======================  ==================================  =========================================================
 Result                   Where                               How it was made and how it is held
 =======================  ==================================  =========================================================
 Technology set-up        ``make platform``, build/platform   Generated from the installed kit: RVT, LVT and SLVT at
-                                                             SS, TT and FF, the SRAM's views, signals on M1 to M7.
-Approved cell list       build/platform/approved_cells.txt   Derived from the kit's Liberty cells without xp33 drive
-                                                             strengths and non-scan flops; ``make check-cell-list``.
+                                                             SS, TT and FF, the SRAM's views, signals on M2 to M7,
+                                                             and the layer RC table in place of the kit's. Make
+                                                             rebuilds it when its script, the kit's configuration
+                                                             or the layer RC table changes.
+Approved cell list       build/platform/approved_cells.txt   Derived with the set-up from the kit's Liberty cells
+                                                             without xp33 drive strengths and non-scan flops.
+                                                             ``make check-cell-list`` holds the list, and
+                                                             ``make check-cells`` holds every cell of a layout to it.
 Layer RC table           flow/layer_rc.tcl                   Fitted by ``make layer-rc-fit`` to OpenRCX extraction of
-                                                             run 18; ``make layer-rc-check`` holds a run's placement
+                                                             run 18. ``make layer-rc-check`` holds a run's placement
                                                              and global-route estimates within 5% of OpenRCX on every
-                                                             routing layer (run 19: -0.2 to -2.8%).
+                                                             routing layer (run 19: -0.2 to -2.8% at global route,
+                                                             -2.6% at placement).
 Stage guard table        flow/stage_guards.txt               Least setup and hold slack at placement, clock tree and
-                                                             global route, set from runs 18 and 19 against their
-                                                             sign-off runs; ``make stage-guards`` holds a run to it.
+                                                             global route, set from the losses of runs 18 and 19 to
+                                                             sign-off plus 5 ps. ``make stage-guards`` holds a run to
+                                                             it (run 19 passed).
 =======================  ==================================  =========================================================
 
-The layer RC table replaces the kit's, which estimated signal capacitance 15 to 22% above OpenRCX on every routing layer of this block. Its rows are fitted on signal nets grouped by the layer that carries most of their length; clock nets, which keep double spacing on M5 to M7, are reported by the check and not judged (run 19: 7.7% above OpenRCX at global route). Resistance is fitted too and reported, not judged: the extraction gives the vias about a tenth of the kit's values. A block with another layer use or density should run ``make layer-rc-check`` on its own first routed run before it relies on the table, and refit with ``make layer-rc-fit`` if a layer lies outside 5%.
+The layer RC table replaces the kit's, which on run 18 estimated signal capacitance 15 to 22% above OpenRCX on M2 to M6, 5% above on M7 and 15% above at placement. Its rows are fitted on signal nets grouped by the layer that carries most of their length. Clock nets, which keep double spacing on M5 to M7, are reported by the check and not judged (run 19: 7.7% above OpenRCX at global route). Resistance is fitted too and reported, not judged. The table's via resistance is about a tenth of the kit's, because the extraction that it was fitted to gave the cut layers no resistance of their own (the technology LEF has none). The extraction now gives them the kit's values, as sign-off's does, so a refit would raise the vias' rows. A block with another layer use or density should run ``make layer-rc-check`` on its own first routed run before it relies on the table, and refit with ``make layer-rc-fit`` if a layer lies outside 5%.
 
+Run 18 repeated the layout of run 17 and was not signed off again, so its losses are counted against the sign-off run of run 17. Run 19's own losses set most guards, so run 19 meets them by construction, and a later run is the first independent test of the table.

@@ -147,7 +147,8 @@ SNAPSHOT while a snapshot is busy               ERROR.
 Read of a snapshot register during a snapshot   ERROR.
 Access in the first cycle after ``hresetn``     Accepted and answered normally.
 rises
-Access during ``hresetn`` low                   Not accepted. ``ahb_readyout`` is 1 and ``ahb_resp`` is 0.
+Access during ``hresetn`` low                   Not accepted. ``ahb_readyout`` is 1, ``ahb_resp`` and ``ahb_rdata``
+                                                are 0.
 COMMIT or SNAPSHOT while DSP_RESET is 1         ERROR.
 ``hresetn`` during a commit in flight           The hclk side returns to idle. If the request had reached the dsp_clk
                                                 side, the complete committed configuration is applied. The next

@@ -6,7 +6,7 @@ Runs 18 and 19 were built by ``make`` at 8 threads on a new machine from this re
 The kit's table against OpenRCX
 -------------------------------
 
-``make layer-rc-check`` on run 18, with the kit's table in force (layer_rc_check_run18_kit.txt): the flow's global-route estimate of signal-net capacitance lay 15.3 to 22.0% above OpenRCX's extraction of the routed block on M2 to M6, and 5.1% above on M7; the placement estimate lay 14.8% above. Resistance lay 34 to 225% above, most of it in the vias: OpenRCX gives a via about a tenth of the kit's value. The estimates were pessimistic, so setup gained 4 ps from global route to the flow's final report, and 10 ps to sign-off.
+``make layer-rc-check`` on run 18, with the kit's table in force (layer_rc_check_run18_kit.txt): the flow's global-route estimate of signal-net capacitance lay 15.3 to 21.8% above OpenRCX's extraction of the routed block on M2 to M6, and 5.1% above on M7; the placement estimate lay 14.8% above. Resistance lay 34 to 178% above, most of it in the vias. That part came from the extraction script, which left the cut layers without resistance because the technology LEF gives none, and not from OpenRCX itself. The script has since given them the kit's values, as sign-off's extraction does. The estimates were pessimistic, so setup gained 4 ps from global route to the flow's final report, and 10 ps to sign-off.
 
 The fit
 -------
