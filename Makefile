@@ -10,7 +10,7 @@ FLOW_OUT := build/flow
 STAMPS := $(FLOW_OUT)/stamps
 STATUS := $(FLOW_OUT)/STATUS.txt
 
-.PHONY: all help platform synth floorplan place cts grt route final picture signoff ci-flow orfs \
+.PHONY: all help platform synth floorplan place cts grt route final picture signoff release ci-flow orfs \
         check-cell-list check-cell-list-rejects check-floorplan check-floorplan-rejects \
         check-cells check-cells-rejects flow-gate flow-gate-rejects clean-flow
 .DELETE_ON_ERROR:
@@ -28,6 +28,7 @@ help:
 	@echo "make final          final DEF, extraction report and the merged GDS (make alone goes this far)"
 	@echo "make picture        PNG of the routed block in $(FLOW_OUT)/layout.png"
 	@echo "make signoff        the whole sign-off run on the final DEF and GDS, then the project's checks"
+	@echo "make release        the whole sign-off run with the release bars, the project's checks and the views"
 	@echo "make check-cells    every cell of the final layout on the approved list"
 	@echo "make ci-flow        CI: the flow through global placement, its gate and the floorplan check"
 	@echo "make final FROM=5_3_fillcell   restart one stage of the layout flow at one of its steps"
@@ -53,7 +54,7 @@ $(PLATFORM_MK): $(STAMPS)/platform.sha256
 
 FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
               check-cell-list flow-gate flow-gate-rejects check-floorplan check-floorplan-rejects \
-              check-cells check-cells-rejects
+              check-cells check-cells-rejects release
 ifneq ($(if $(MAKECMDGOALS),$(filter $(FLOW_GOALS),$(MAKECMDGOALS)),all),)
 include $(PLATFORM_MK)
 endif
@@ -215,6 +216,19 @@ signoff: $(FLOW_OUT)/final.done
 	signoff run signoff/$(TOP).toml
 	@for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 
+# Release: the whole sign-off run with the release bars, where nothing may stay open, then the
+# project's own checks, then the views and their check
+RELEASE_CORES ?= 14
+RELEASE_OUT := build/signoff/release
+
+release: $(FLOW_OUT)/final.done
+	@echo "$$(date -u +%FT%TZ) release: whole run with the release bars started" >> $(STATUS)
+	signoff run signoff/$(TOP).toml --release -j $(RELEASE_CORES) --out $(RELEASE_OUT)
+	@for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+	$(MAKE) --no-print-directory views
+	@echo "$$(date -u +%FT%TZ) release: sign-off, own checks and views passed" >> $(STATUS)
+	@echo "release: sign-off with the release bars, $(words $(SIGNOFF_CHECKS)) own checks and the views passed"
+
 # Every cell of a layout on the approved list, or a macro, tap, filler or decap
 CELLS_DB ?= $(ORFS_RESULTS)/6_final.odb
 CELLS_RUN = CHECK_DB=$(CELLS_DB) $(PNR_RUN) tests/flow/check_cells.tcl
@@ -365,14 +379,17 @@ fourstate-rejects:
 # ---------------------------------------------------------------------------------------------------
 # Views of the routed block for the chip
 
-.PHONY: views views-check views-check-rejects
+.PHONY: views views-check views-check-rejects views-arcs
 
-VIEWS_OUT := build/views
+VIEWS_FROM ?= $(ORFS_RESULTS)
+VIEWS_OUT ?= build/views
 VIEWS_WORK := $(VIEWS_OUT)/work
+VIEWS_MODES := func shift
 VIEWS_CORNERS := ss tt ff
-VIEWS_SDC := flow/constraints/func.sdc
-VIEWS_FINAL := $(addprefix $(ORFS_RESULTS)/6_final.,odb gds v)
-VIEWS_FILES := $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v .sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+views_models = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(1)_$(corner).lib)
+VIEWS_FILES := $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
+                 $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef)) \
+               $(foreach mode,$(VIEWS_MODES),$(call views_models,$(mode)))
 VIEWS_STATUS := $(VIEWS_OUT)/STATUS.txt
 
 ifneq ($(filter views%,$(MAKECMDGOALS)),)
@@ -384,73 +401,138 @@ endif
 VIEWS_LIBS_ss = $(PLATFORM_LIBS_SS)
 VIEWS_LIBS_tt = $(PLATFORM_LIBS_TT)
 VIEWS_LIBS_ff = $(PLATFORM_LIBS_FF)
-VIEWS_RUN = VIEWS_DB=$(abspath $(ORFS_RESULTS)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(PNR_RUN) \
+VIEWS_RUN = VIEWS_DB=$(abspath $(VIEWS_FROM)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(PNR_RUN) \
             $(abspath flow/scripts/views.tcl)
+
+# Hash the layout, so that the views are written again when it changes or another folder is named
+VIEWS_LAYOUT := $(VIEWS_WORK)/layout.sha256
+$(VIEWS_LAYOUT): FORCE
+	@flow/stamp.sh $@ $(addprefix $(VIEWS_FROM)/6_final.,odb def gds v)
 
 views: $(VIEWS_FILES)
 	$(MAKE) --no-print-directory views-check
-	@echo "$$(date -u +%FT%TZ) views: $(words $(VIEWS_FILES)) files in $(VIEWS_OUT)" >> $(VIEWS_STATUS)
+	@echo "$$(date -u +%FT%TZ) views: $(words $(VIEWS_FILES)) files in $(VIEWS_OUT) from $(VIEWS_FROM)" >> $(VIEWS_STATUS)
 
-$(VIEWS_OUT)/$(TOP).gds: $(ORFS_RESULTS)/6_final.gds
+$(VIEWS_OUT)/$(TOP).gds: $(VIEWS_LAYOUT)
+	cp $(VIEWS_FROM)/6_final.gds $@
+
+$(VIEWS_OUT)/$(TOP).v: $(VIEWS_LAYOUT)
+	cp $(VIEWS_FROM)/6_final.v $@
+
+# The constraints of each mode, as sign-off reads them
+$(VIEWS_OUT)/$(TOP)_%.sdc: flow/constraints/%.sdc
 	@mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
-$(VIEWS_OUT)/$(TOP).v: $(ORFS_RESULTS)/6_final.v
-	@mkdir -p $(VIEWS_OUT)
-	cp $< $@
-
-$(VIEWS_OUT)/$(TOP).sdc: $(VIEWS_SDC)
-	@mkdir -p $(VIEWS_OUT)
-	cp $< $@
-
-$(VIEWS_OUT)/$(TOP).lef: $(ORFS_RESULTS)/6_final.odb flow/scripts/views.tcl
+$(VIEWS_OUT)/$(TOP).lef: $(VIEWS_LAYOUT) flow/scripts/views.tcl
 	@mkdir -p $(VIEWS_WORK)
 	cd $(VIEWS_WORK) && VIEWS_CORNER=abstract $(VIEWS_RUN) > abstract.log 2>&1 || { tail -20 abstract.log; exit 1; }
 	@echo "$$(date -u +%FT%TZ) views: $@, $$(grep -c '^ *PIN ' $@) pins" >> $(VIEWS_STATUS)
 
 # Write the timing models without the input drive, because the model would otherwise count the clock
 # port's driving cell into every arc
-$(VIEWS_WORK)/func_model.sdc: $(VIEWS_SDC)
+$(VIEWS_WORK)/%_model.sdc: flow/constraints/%.sdc
 	@mkdir -p $(VIEWS_WORK)
 	sed '/^ *set_driving_cell /d' $< > $@
 
-# Each corner has a session of its own, because with several corners loaded the fast model would get
-# the slow clock-to-output
-# OpenRCX, in OpenROAD, on the final DEF, with the kit's one set of rules for every corner
-$(VIEWS_WORK)/openrcx.spef: $(ORFS_RESULTS)/6_final.def flow/scripts/rc_extract.tcl $(PLATFORM_MK)
+# OpenRCX, in OpenROAD, on the final DEF, with the kit's one set of rules for every corner. The router's
+# own extraction read 10% more capacitance on run 19, and sign-off extracts with OpenRCX.
+$(VIEWS_WORK)/openrcx.spef: $(VIEWS_LAYOUT) flow/scripts/rc_extract.tcl $(PLATFORM_MK)
 	@mkdir -p $(VIEWS_WORK)
 	RC_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
-	RC_DEF=$(ORFS_RESULTS)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_SPEF=$@ \
+	RC_DEF=$(VIEWS_FROM)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RC_SPEF=$@ \
 	openroad -exit -no_init -threads $(THREADS) flow/scripts/rc_extract.tcl > $(VIEWS_WORK)/openrcx.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/openrcx.log; exit 1; }
 
-$(VIEWS_OUT)/$(TOP)_%.lib $(VIEWS_OUT)/$(TOP)_%.spef: $(ORFS_RESULTS)/6_final.odb $(VIEWS_WORK)/func_model.sdc \
-                                                  $(VIEWS_WORK)/openrcx.spef flow/scripts/views.tcl $(PLATFORM_MK)
-	cd $(VIEWS_WORK) && VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(VIEWS_WORK)/func_model.sdc) \
-	VIEWS_LIBS="$(VIEWS_LIBS_$*) $(PLATFORM_MACRO_LIB)" VIEWS_SPEF=$(abspath $(VIEWS_WORK)/openrcx.spef) \
-	$(VIEWS_RUN) > $*.log 2>&1 || { tail -20 $*.log; exit 1; }
-	@grep '^worst slack' $(VIEWS_WORK)/$*.log
-	@echo "$$(date -u +%FT%TZ) views: $* model and parasitics, $$(grep '^worst slack' $(VIEWS_WORK)/$*.log | tr '\n' ' ')" \
-	    >> $(VIEWS_STATUS)
+$(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_WORK)/openrcx.spef
+	cp $< $@
 
-VIEWS_CHECK_RUN = VIEWS_TOP=$(TOP) VIEWS_NETLIST=$(ORFS_RESULTS)/6_final.v VIEWS_LEF=$(VIEWS_OUT)/$(TOP).lef \
+# Each mode and corner has a session of its own, because with several corners loaded the fast model
+# would get the slow clock-to-output
+define views_model
+cd $(VIEWS_WORK) && VIEWS_MODE=$(views_mode) VIEWS_CORNER=$* VIEWS_SDC=$(abspath $<) \
+VIEWS_LIBS="$(VIEWS_LIBS_$*) $(PLATFORM_MACRO_LIB)" VIEWS_SPEF=$(abspath $(VIEWS_OUT)/$(TOP)_$*.spef) \
+$(VIEWS_RUN) > $(views_mode)_$*.log 2>&1 || { tail -20 $(views_mode)_$*.log; exit 1; }
+@grep '^worst slack' $(VIEWS_WORK)/$(views_mode)_$*.log
+@echo "$$(date -u +%FT%TZ) views: $(views_mode) $* model, $$(grep '^worst slack' $(VIEWS_WORK)/$(views_mode)_$*.log | tr '\n' ' ')" \
+    >> $(VIEWS_STATUS)
+endef
+views_mode = $(patsubst %_model.sdc,%,$(<F))
+VIEWS_MODEL_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_OUT)/$(TOP)_%.spef flow/scripts/views.tcl $(PLATFORM_MK)
+
+$(VIEWS_OUT)/$(TOP)_func_%.lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_MODEL_INPUTS)
+	$(views_model)
+
+$(VIEWS_OUT)/$(TOP)_shift_%.lib: $(VIEWS_WORK)/shift_model.sdc $(VIEWS_MODEL_INPUTS)
+	$(views_model)
+
+VIEWS_CHECK_RUN = VIEWS_TOP=$(TOP) VIEWS_NETLIST=$(VIEWS_OUT)/$(TOP).v VIEWS_LEF=$(VIEWS_OUT)/$(TOP).lef \
                   VIEWS_KIT_ss="$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIB)" VIEWS_KIT_tt="$(PLATFORM_LIBS_TT) $(PLATFORM_MACRO_LIB)" \
                   VIEWS_KIT_ff="$(PLATFORM_LIBS_FF) $(PLATFORM_MACRO_LIB)" VIEWS_WORK=$(VIEWS_WORK) \
                   sta -no_init -no_splash -threads 4 -exit flow/scripts/views_check.tcl
 
-# Load each model with the kit's libraries and time a small top that holds the block at every corner
+# Load each mode's models with the kit's libraries and time a small top that holds the block, in that
+# mode, at every corner
 views-check:
-	VIEWS_MODELS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib)" $(VIEWS_CHECK_RUN)
+	@mkdir -p $(VIEWS_WORK)
+	@VIEWS_MODE=func VIEWS_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc VIEWS_MODELS="$(call views_models,func)" $(VIEWS_CHECK_RUN)
+	@VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_OUT)/$(TOP)_shift.sdc VIEWS_MODELS="$(call views_models,shift)" $(VIEWS_CHECK_RUN)
 
-# Run the check with the slow model renamed as the fast one, which it must refuse
+# Run the check with the slow model relabelled as the fast one, and again with the fast functional
+# model relabelled as the fast shift one. It must refuse each, and for the planted reason.
+VIEWS_REJECTS := $(VIEWS_WORK)/rejects
+
 views-check-rejects:
-	@mkdir -p $(VIEWS_WORK)/rejects
-	sed 's/^library ($(TOP)_ss)/library ($(TOP)_ff)/' $(VIEWS_OUT)/$(TOP)_ss.lib > $(VIEWS_WORK)/rejects/$(TOP)_ff.lib
-	@if VIEWS_MODELS="$(VIEWS_OUT)/$(TOP)_ss.lib $(VIEWS_OUT)/$(TOP)_tt.lib $(VIEWS_WORK)/rejects/$(TOP)_ff.lib" $(VIEWS_CHECK_RUN); then \
+	@mkdir -p $(VIEWS_REJECTS)
+	sed 's/^library ($(TOP)_func_ss)/library ($(TOP)_func_ff)/' $(VIEWS_OUT)/$(TOP)_func_ss.lib \
+	    > $(VIEWS_REJECTS)/$(TOP)_func_ff.lib
+	@if VIEWS_MODE=func VIEWS_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc \
+	    VIEWS_MODELS="$(VIEWS_OUT)/$(TOP)_func_ss.lib $(VIEWS_OUT)/$(TOP)_func_tt.lib $(VIEWS_REJECTS)/$(TOP)_func_ff.lib" \
+	    $(VIEWS_CHECK_RUN) > $(VIEWS_REJECTS)/corner.log 2>&1; then \
 	    echo "views-check-rejects: the check passed a slow model given as the fast one"; exit 1; \
+	elif grep 'FAIL .*does not fall from ss to ff' $(VIEWS_REJECTS)/corner.log; then \
+	    echo "views-check-rejects: the slow model given as the fast one was refused, as it must be"; \
 	else \
-	    echo "views-check-rejects: the misplaced model was refused, as it must be"; \
+	    tail -20 $(VIEWS_REJECTS)/corner.log; \
+	    echo "views-check-rejects: the check stopped on the misplaced corner without naming it"; exit 1; \
 	fi
+	sed 's/^library ($(TOP)_func_ff)/library ($(TOP)_shift_ff)/' $(VIEWS_OUT)/$(TOP)_func_ff.lib \
+	    > $(VIEWS_REJECTS)/$(TOP)_shift_ff.lib
+	@if VIEWS_MODE=shift VIEWS_SDC=$(VIEWS_OUT)/$(TOP)_shift.sdc \
+	    VIEWS_MODELS="$(VIEWS_OUT)/$(TOP)_shift_ss.lib $(VIEWS_OUT)/$(TOP)_shift_tt.lib $(VIEWS_REJECTS)/$(TOP)_shift_ff.lib" \
+	    $(VIEWS_CHECK_RUN) > $(VIEWS_REJECTS)/mode.log 2>&1; then \
+	    echo "views-check-rejects: the check passed a functional model given as a shift one"; exit 1; \
+	elif grep 'FAIL .*scan_en' $(VIEWS_REJECTS)/mode.log; then \
+	    echo "views-check-rejects: the functional model given as a shift one was refused, as it must be"; \
+	else \
+	    tail -20 $(VIEWS_REJECTS)/mode.log; \
+	    echo "views-check-rejects: the check stopped on the misplaced mode without naming it"; exit 1; \
+	fi
+
+# Compare a few port arcs of each mode's models at SS (setup) and FF (hold) with the block's own timing,
+# on the views' netlist, parasitics and constraints
+VIEWS_ARCS := $(VIEWS_WORK)/arcs
+VIEWS_ARCS_ROWS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,ss ff,$(VIEWS_ARCS)/$(mode)_$(corner).rows))
+arcs_mode = $(word 1,$(subst _, ,$*))
+arcs_corner = $(word 2,$(subst _, ,$*))
+VIEWS_ARCS_RUN = ARCS_TOP=$(TOP) ARCS_MODE=$(arcs_mode) ARCS_CORNER=$(arcs_corner) ARCS_NETLIST=$(VIEWS_OUT)/$(TOP).v \
+                 ARCS_LIBS="$(VIEWS_LIBS_$(arcs_corner)) $(PLATFORM_MACRO_LIB)" ARCS_BLOCK=$(VIEWS_ARCS)/$*.block \
+                 sta -no_init -no_splash -threads 4 -exit flow/scripts/views_arcs.tcl
+
+.SECONDARY: $(VIEWS_ARCS_ROWS:.rows=.block)
+
+views-arcs: $(VIEWS_ARCS_ROWS)
+	@cat $^ > $(VIEWS_ARCS)/arcs.txt
+	@column -t -s "$$(printf '\t')" $(VIEWS_ARCS)/arcs.txt
+
+$(VIEWS_ARCS)/%.block: $(VIEWS_FILES) flow/scripts/views_arcs.tcl
+	@mkdir -p $(VIEWS_ARCS)
+	ARCS_SIDE=block ARCS_SPEF=$(VIEWS_OUT)/$(TOP)_$(arcs_corner).spef ARCS_SDC=$(VIEWS_OUT)/$(TOP)_$(arcs_mode).sdc \
+	$(VIEWS_ARCS_RUN) > $(VIEWS_ARCS)/$*_block.log 2>&1 || { tail -20 $(VIEWS_ARCS)/$*_block.log; exit 1; }
+
+$(VIEWS_ARCS)/%.rows: $(VIEWS_ARCS)/%.block
+	ARCS_SIDE=model ARCS_MODEL=$(VIEWS_OUT)/$(TOP)_$*.lib ARCS_ROWS=$@ \
+	$(VIEWS_ARCS_RUN) > $(VIEWS_ARCS)/$*_model.log 2>&1 || { tail -20 $(VIEWS_ARCS)/$*_model.log; exit 1; }
 
 # ---------------------------------------------------------------------------------------------------
 # Layer RC table, fitted to OpenRCX extraction of a routed run and checked on the final run

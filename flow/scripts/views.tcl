@@ -21,22 +21,23 @@ if {$corner eq "abstract"} {
     exit 0
 }
 
-# Parasitics: OpenRCX's extraction of the routed block, which sign-off also uses. The router's own
-# extraction read 10% more capacitance on run 19, so the views take OpenRCX's.
-file copy -force $::env(VIEWS_SPEF) $out_dir/${top}_$corner.spef
-read_spef $out_dir/${top}_$corner.spef
-puts "views: $corner parasitics from [file tail $::env(VIEWS_SPEF)] written to $out_dir/${top}_$corner.spef"
+# Read the corner's parasitics
+read_spef $::env(VIEWS_SPEF)
+puts "views: $corner parasitics read from [file tail $::env(VIEWS_SPEF)]"
 
-# Apply the functional constraints on the built trees
+# Apply the mode's constraints on the built trees
+set mode $::env(VIEWS_MODE)
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+puts "views: $mode constraints applied from [file tail $::env(VIEWS_SDC)]"
 
-# Report the block's own slack at this corner
-puts "views: $corner worst slack of the block"
+# Report the block's own slack in this mode and corner
+puts "views: $mode $corner worst slack of the block"
 report_worst_slack -max
 report_worst_slack -min
 
 # Write the timing model
-write_timing_model -library_name ${top}_$corner $out_dir/${top}_$corner.lib
-puts "views: $corner timing model written to $out_dir/${top}_$corner.lib"
+set library ${top}_${mode}_$corner
+write_timing_model -library_name $library $out_dir/$library.lib
+puts "views: $mode $corner timing model written to $out_dir/$library.lib"
