@@ -178,9 +178,9 @@ File                             Contents and origin
 
 Each timing model is written by ``write_timing_model`` in a session that loads one corner alone, because with several corners loaded the fast model gets the slow clock-to-output and hides hold at the top. The session reads the corner's SPEF and applies the constraints of the model's mode on the built trees. Those constraints are the block's own without the ``set_driving_cell`` line, because ``write_timing_model`` can count the clock port's driving cell into every arc. The parasitics are OpenRCX's extraction of the final DEF, in OpenROAD, with the kit's rules, which is the extraction that sign-off uses. The router's own extraction read 10.2% more capacitance and 5.1% more resistance than OpenRCX on run 19, so it is not used for the views. ASAP7 has a single set of extraction rules, so the three SPEF files hold the same parasitics under the names of their corners.
 
-The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. The block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, but not in their clock-to-output arcs. A top that derates every cell derates those setup and hold arcs once more. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``.
+The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. The block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, but not in their clock-to-output arcs. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``.
 
-.. Place for the paragraph on where the models of each mode are tighter or looser than the block.
+The models were compared with the block's own timing of a few port paths in each mode, on the same parasitics (runs/views_run19.rst, on run 19). The setup and hold arcs of both modes agree with the block to within about 1 ps at SS and FF, because they already hold the block's derates. OpenSTA applies ``set_timing_derate -cell_delay`` and ``-net_delay`` to delay arcs only, so a top that derates its cells and nets does not derate these check arcs a second time. The clock-to-output arcs do not hold the derates, so on their own they are about 5% looser than the block: at SS a late output arc is 19 to 65 ps short (20 ps on ``out_valid``, 65 ps on ``ahb_rdata[0]``), and at FF an early output arc is about 10 ps late. When you derate every cell and net by 5% at the top, these arcs come back to within 1 ps of the block. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the block's earliest and latest flip-flop clock arrival without derates (198 ps on ``dsp_clk`` at SS and 110 ps at FF), about 10 ps below the derated tree at SS and 6 ps above it at FF. OpenSTA does not use these arcs in your timing, so they matter only if you balance your tree against them. No arc holds the delay of a driver on a clock pin, because the models were written without ``set_driving_cell``. The models also leave out the block's exceptions between ``dsp_clk`` and ``hclk``. Only ``scan_en`` in the shift mode has port paths that cross the clocks, and the block bounds those by one 10 ns period with no hold check. If you time ``scan_en`` against both clocks without declaring them asynchronous, you get an ordinary setup and hold check there, which is tighter than the block.
 
 ``make views`` ends with ``make views-check``, which loads the three models of each mode in OpenSTA with the kit's libraries, compares their pins and the abstract's with the ports of the netlist, and times a small top in which kit flip-flops on ``dsp_clk`` drive ``rx_valid`` and take ``out_valid``. Every corner must give constrained setup and hold paths into and out of the block, and the clock-to-output at ``out_valid`` must fall from SS to TT to FF. In the shift mode the top also drives ``scan_en``, which must be timed, while the functional models must have no arc on it, because that mode holds it at 0. ``make views-check-rejects`` gives the check the slow functional model under the fast one's name, and a functional model under a shift model's name, and the check must refuse both.
 
