@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""DRC windows of several sign-off runs"""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# Cut layers, which a window's GDS holds only inside the window (V0, V1 and V2 of the ASAP7 stream map)
+WINDOW_LAYERS = ((18, 0), (21, 0), (25, 0))
+
+
+def window_centre(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cells()[0]
+    box = db.Box()
+    for layer, datatype in WINDOW_LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        box = box + db.Region(top.begin_shapes_rec(index)).bbox()
+    if box.empty():
+        raise ValueError(f"{path}: no shapes on the window layers")
+    centre = box.to_dtype(layout.dbu).center()
+    return round(centre.x * 2) / 2, round(centre.y * 2) / 2
+
+
+def marker_rules(path):
+    rules = {}
+    with open(path) as markers:
+        for line in markers:
+            fields = line.split()
+            if len(fields) != 5:
+                raise ValueError(f"{path}: unparsed marker line: {line.strip()}")
+            rules[fields[0]] = rules.get(fields[0], 0) + 1
+    return rules
+
+
+def run_figures(run):
+    with open(os.path.join(run, "report.json")) as report_file:
+        report = json.load(report_file)
+    drc = report["checks"]["drc"]
+    figures = drc.get("figures", {})
+    if "drc_violations" not in figures or "drc_stock_markers" not in figures:
+        raise ValueError(f"{run}: the drc check has no marker figures")
+    windows_note = [note for note in drc.get("notes", []) if "windows" in note]
+    match = re.search(r"on (\d+) of the die's (\d+) windows", " ".join(windows_note))
+    if not match:
+        raise ValueError(f"{run}: no window count among the drc notes")
+    return drc["status"], figures["drc_violations"]["value"], figures["drc_stock_markers"]["value"], \
+        int(match.group(1)), int(match.group(2))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="sign-off output folders, each with report.json and drc/")
+    args = parser.parse_args()
+
+    seen = set()
+    total_windows = None
+    for run in args.runs:
+        status, violations, stock, count, total_windows = run_figures(run)
+        paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if len(paths) != count:
+            raise ValueError(f"{run}: {len(paths)} window layouts for {count} windows in the report")
+        centres = {window_centre(path) for path in paths}
+        rules = marker_rules(os.path.join(run, "drc", "violations.txt"))
+        new = centres - seen
+        seen |= centres
+        print(f"{run}: drc {status}, {count} windows ({len(new)} not checked before), "
+              f"{violations} markers outside the stock classes, {stock} stock markers")
+        print("    rules with markers: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
+
+    print(f"distinct windows checked: {len(seen)} of {total_windows}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"drc_windows: {error}", file=sys.stderr)
+        sys.exit(1)
