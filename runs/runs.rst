@@ -1,34 +1,37 @@
 Runs
 ====
 
-Every layout run that decided something, in order. Timing is at the slow corner (setup and hold) and the fast corner (hold), in ps, from the flow's own reports after extraction at the stage reached. From run 12 on the flow's own constraints take inputs 10 or 20 ps earlier for hold than sign-off does, so their fast-corner hold reads that much low on input paths (sign-off measured +6.6 ps on run 17). Overflow is that of global routing, DRC the router's violations after detailed routing. Area is the core area, and instances exclude fill. The flow's final figures come from the router's own extraction, which read 10.2% more capacitance than OpenRCX on run 19; sign-off extracts with OpenRCX.
+Every layout run that decided something, in order. Timing is at the slow corner (setup and hold) and the fast corner (hold), in ps, from the flow's own reports after extraction at the stage reached. From run 12 on the flow's own constraints take inputs 10 or 20 ps earlier for hold than sign-off does, so their fast-corner hold reads that much low on input paths (sign-off measured +6.6 ps on run 17). Overflow is that of global routing, DRC the router's violations after detailed routing. Area is the core area. Instances count every instance but the fill and decap cells: the standard cells that sign-off counts as placed cells, the tap cells and the eight SRAMs. In run 19 that is 66,265 = 63,681 placed cells (logic, flip-flops, clock, repair and hold buffers, and 14 tie cells) + 2,576 taps + 8 SRAMs, beside 79,735 fill and decap cells.
+
+Up to run 19 the final figures came from the router's own extraction, read once for both corners under the flow's constraints. That extraction read 10.2% more capacitance than OpenRCX on run 19, and the flow's constraints take inputs 20 ps earlier for hold, so the final setup read +3.1 ps where sign-off measured +11.1. From row run19f on, the final step extracts its DEF with OpenRCX and the kit's via resistance, as sign-off does, reads that extraction at the slow and the fast corner, and times the block under sign-off's functional constraints. Run 19's final report redone that way (commit 2f4a993, row run19f) gave setup +11.0 ps at SS and hold +21.6 ps (SS) and +6.9 ps (FF), against sign-off's +11.1, +21.6 and +6.9 ps on the same paths.
 
 The records of runs 0 to 17 name commits of the project's earlier history, which this repository does not hold. Its own history starts with the files of run 17 (commits 734f0e7 to e123963), and run 18 rebuilt run 17 from them.
 
-=====  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
-Run    Stage   Setup     TNS     Hold slow  Hold fast  Overflow  DRC  Core um2    Instances  Note
-=====  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
-run0   place   +18.2     0       +1.9       \-         \-        \-   30,591      79,462     T = 3, ideal clocks; 16,534 xp33 cells
-run1   place   +26.7     0       \-         -0.5       \-        \-   28,019      69,342     T = 2; don't-use list set before repair
-run2   cts     +19.4     0       +26.2      +7.6       \-        \-   26,268      66,334     LMS lag 10; first tree of the own hook
-run3   final   +14.9     0       +26.1      +8.5       0         0    26,268      66,349     first pass to GDS
-run4   final   +24.6     0       +21.7      +8.3       0         0    26,323      67,225     SRAM clock feed nearest a 15 ps lead
-run5   final   +26.0     0       +19.7      +8.3       0         0    26,580      67,987     SRAM feeds chosen on global routes
-run6   final   +25.1     0       +23.3      +6.4       0         2    26,874      66,562     core at the exact aspect ratio
-run7   final   +21.2     0       +21.0      +3.4       0         0    26,874      66,814     wide trunk rule on M6 and M7 only
-run8   final   +17.2     0       +25.2      +7.2       0         0    26,874      66,749     SRAM buffers sized; whole sign-off run
-run9   final   +30.0     0       +20.3      +7.0       0         0    26,874      66,746     SRAM buffer swaps rerouted before timing
-run10  final   +35.7     0       +24.7      +4.0       0         0    26,874      66,768     SRAMs fed again after the tree's repair
-run11  final   +16.8     0       +20.3      +5.2       0         0    26,874      65,996     hold repair pads only ends below margin
-run12  final   +16.4     0       +20.9      -3.1       0         0    26,874      66,135     input hold guard 10 ps (flow SDC only)
-run13  final   +15.6     0       +18.5      -0.7       0         1    26,874      66,288     input hold guard 20 ps
-run14  final   +14.8     0       +21.9      -0.0       0         0    26,874      66,034     trunk at least width, double spacing
-run15  final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     every clock net double spacing M5 to M7
-run16  final   +14.9     0       +22.3      -1.8       0         0    26,874      66,444     SRAM lead aimed at 20 ps (too far)
-run17  final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     SRAM lead back at 15 ps; SIGNOFF PASS
-run18  final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     run 17 again on a new machine; RC data
-run19  final   +3.1      0       +22.8      +5.2       0         0    26,874      66,265     layer RC table fitted to OpenRCX
-=====  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
+======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
+Run     Stage   Setup     TNS     Hold slow  Hold fast  Overflow  DRC  Core um2    Instances  Note
+======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
+run0    place   +18.2     0       +1.9       \-         \-        \-   30,591      79,462     T = 3, ideal clocks; 16,534 xp33 cells
+run1    place   +26.7     0       \-         -0.5       \-        \-   28,019      69,342     T = 2; don't-use list set before repair
+run2    cts     +19.4     0       +26.2      +7.6       \-        \-   26,268      66,334     LMS lag 10; first tree of the own hook
+run3    final   +14.9     0       +26.1      +8.5       0         0    26,268      66,349     first pass to GDS
+run4    final   +24.6     0       +21.7      +8.3       0         0    26,323      67,225     SRAM clock feed nearest a 15 ps lead
+run5    final   +26.0     0       +19.7      +8.3       0         0    26,580      67,987     SRAM feeds chosen on global routes
+run6    final   +25.1     0       +23.3      +6.4       0         2    26,874      66,562     core at the exact aspect ratio
+run7    final   +21.2     0       +21.0      +3.4       0         0    26,874      66,814     wide trunk rule on M6 and M7 only
+run8    final   +17.2     0       +25.2      +7.2       0         0    26,874      66,749     SRAM buffers sized; whole sign-off run
+run9    final   +30.0     0       +20.3      +7.0       0         0    26,874      66,746     SRAM buffer swaps rerouted before timing
+run10   final   +35.7     0       +24.7      +4.0       0         0    26,874      66,768     SRAMs fed again after the tree's repair
+run11   final   +16.8     0       +20.3      +5.2       0         0    26,874      65,996     hold repair pads only ends below margin
+run12   final   +16.4     0       +20.9      -3.1       0         0    26,874      66,135     input hold guard 10 ps (flow SDC only)
+run13   final   +15.6     0       +18.5      -0.7       0         1    26,874      66,288     input hold guard 20 ps
+run14   final   +14.8     0       +21.9      -0.0       0         0    26,874      66,034     trunk at least width, double spacing
+run15   final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     every clock net double spacing M5 to M7
+run16   final   +14.9     0       +22.3      -1.8       0         0    26,874      66,444     SRAM lead aimed at 20 ps (too far)
+run17   final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     SRAM lead back at 15 ps; SIGNOFF PASS
+run18   final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     run 17 again on a new machine; RC data
+run19   final   +3.1      0       +22.8      +5.2       0         0    26,874      66,265     layer RC table fitted to OpenRCX
+run19f  final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     run 19's final report on OpenRCX
+======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
 
@@ -38,3 +41,5 @@ The records:
 * signoff_run8_excerpt.txt and timing_run8_excerpt.txt: the verdicts of the whole sign-off run on run 8 and two of its paths.
 * signoff_pass_run17.rst, signoff_run17_excerpt.txt and timing_run17_excerpt.txt: the whole sign-off run on run 17, which passed.
 * layer_rc_run19.rst: the layer RC table fitted on run 18 and checked on run 19, the stage guard table, and the whole sign-off run on run 19; layer_rc_check_run18_kit.txt, layer_rc_check_run19.txt, stage_guards_run19.txt, signoff_run19_excerpt.txt and timing_run19_excerpt.txt hold the reports.
+* views_run19.rst: the timing views of run 19 in both modes, their checks, and their port arcs against the block's own timing.
+* drc_windows_run19.rst: the DRC deck on six further draws of run 19's windows.
