@@ -3,34 +3,61 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+# The two lanes share the 15 cores: sign-off's function checks take 8, the flow and its checks 6
+SIGNOFF_LANE_CORES=8
+FLOW_LANE_CORES=6
 
-# Run one step and count it
+results=build/ci/results.txt
+mkdir -p build/ci
+: > "$results"
+
+# Run one step, label its output with the lane, and record the result
 step() {
-  local name=$1
-  shift
-  echo "ci: === $name"
+  local lane=$1
+  local name=$2
+  shift 2
+  echo "ci: [$lane] === $name"
   local start=$SECONDS
-  if "$@"; then
-    echo "ci: $name passed in $((SECONDS - start)) s"
-    passed=$((passed + 1))
+  if "$@" 2>&1 | sed -u "s/^/[$lane] /"; then
+    echo "ci: [$lane] $name passed in $((SECONDS - start)) s"
+    echo "passed $name" >> "$results"
   else
-    echo "ci: $name FAILED in $((SECONDS - start)) s"
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "ci: [$lane] $name FAILED in $((SECONDS - start)) s"
+    echo "FAILED $name" >> "$results"
   fi
 }
 
-step "sign-off of the design, bench, mutants and coverage" make --no-print-directory ci-signoff
-step "technology set-up, flow through global placement and its checks" make --no-print-directory ci-flow
-step "equivalence of the placed netlist with the RTL" make --no-print-directory ci-equivalence
-step "equivalence check refuses a damaged netlist" make --no-print-directory ci-equivalence-rejects
-step "early sign-off of the placed design" make --no-print-directory ci-early
+# Sign-off of the sources alone
+signoff_lane() {
+  step signoff "sign-off of the design, bench, mutants and coverage" \
+    make --no-print-directory ci-signoff SIGNOFF_CORES=$SIGNOFF_LANE_CORES
+}
 
-if ((failed)); then
-  echo "ci: failed steps: ${failures[*]}"
+# Flow through global placement, then the checks that read its database
+flow_lane() {
+  local cores="THREADS=$FLOW_LANE_CORES EQUIV_THREADS=$FLOW_LANE_CORES SIGNOFF_CORES=$FLOW_LANE_CORES"
+  step flow "technology set-up, flow through global placement and its checks" \
+    make --no-print-directory ci-flow $cores
+  step flow "equivalence of the placed netlist with the RTL" make --no-print-directory ci-equivalence $cores
+  step flow "equivalence check refuses a damaged netlist" make --no-print-directory ci-equivalence-rejects $cores
+  step flow "early sign-off of the placed design" make --no-print-directory ci-early $cores
+}
+
+start=$SECONDS
+signoff_lane &
+signoff_pid=$!
+flow_lane &
+flow_pid=$!
+wait $signoff_pid $flow_pid
+
+# Count the steps, and fail where a lane recorded fewer than it runs
+passed=$(grep -c '^passed ' "$results")
+failed=$(grep -c '^FAILED ' "$results")
+expected=5
+if ((passed + failed != expected)); then
+  echo "ci: $((passed + failed)) of $expected steps reported a result"
+  failed=$((failed + expected - passed - failed))
 fi
-echo "$passed passed, $failed failed"
+grep '^FAILED ' "$results" | sed 's/^FAILED /ci: failed step: /'
+echo "$passed passed, $failed failed, in $((SECONDS - start)) s"
 [ "$failed" -eq 0 ]
