@@ -604,3 +604,35 @@ stage-guards-rejects: $(FLOW_OUT)/final.done
 	else \
 	    echo "stage-guards-rejects: the stage below its guard was refused, as it must be"; \
 	fi
+
+# ---------------------------------------------------------------------------------------------------
+# Mutant proofs: survivors of the mutant check proved equal in function to the RTL
+
+.PHONY: mutant-proofs mutant-proofs-rejects
+
+MUTANT_WORK := build/mutants_work/proofs
+MUTANT_PROOFS = python3 tests/mutants/run_proofs.py
+
+# Every proof in tests/mutants/proofs.txt must be decided as equal
+mutant-proofs:
+	$(MUTANT_PROOFS) --work $(MUTANT_WORK)
+
+# Run each proof's set-up on a planted mutant that the testbench catches. Only a difference found by
+# the proof passes, so an equal or undecided answer fails.
+MUTANT_PLANTED := canceller_residual_low_bit7:mutant_canceller_residual_high \
+                  restart_count_bit5:mutant_activity_stage4_reset \
+                  coarse_bound_group1:mutant_transfer_control_kept \
+                  commit_count_bit2:mutant_count_bit2_control_kept
+
+mutant-proofs-rejects:
+	@for pair in $(MUTANT_PLANTED); do \
+	    proof=$${pair%%:*}; planted=$${pair##*:}; \
+	    $(MUTANT_PROOFS) --work $(MUTANT_WORK)/rejects/$$proof --planted tests/cases/$$planted.patch --like $$proof; \
+	    code=$$?; \
+	    if [ $$code -eq 1 ]; then \
+	        echo "mutant-proofs-rejects: $$planted was refused by the $$proof set-up, as it must be"; \
+	    else \
+	        echo "mutant-proofs-rejects: FAILED, the $$proof set-up gave exit $$code on $$planted, not 1"; \
+	        exit 1; \
+	    fi; \
+	done

@@ -137,35 +137,163 @@ The echo power at the input is taken from the channel before rounding and noise,
 Mutants
 -------
 
-The sign-off mutant check draws one-bit changes of the RTL and runs every bench entry on each. The survivors of its first run were answered with the directed checks above where a test at the ports can reach them. In the run after those checks, 28 of the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic were caught. The table gives each survivor of the first run, with the reason where no test at the ports can tell it from the design.
+The sign-off mutant check draws one-bit changes of the RTL, 30 over all modules and 20 in control logic, and runs every bench entry on each. A mutant is caught when a run fails. The bars are 26 of 30 and 14 of 20. The draw depends only on the RTL text, so a change to the testbench leaves it as it is, and ``--seed`` gives another draw. Run each draw into its own folder from the project root, for example:
 
-==============================================  ============================================================
-Change                                          Outcome
-==============================================  ============================================================
-echo power: bit 23 of the power register        Caught by the ``snapshot`` run, whose full-scale windows
-stuck at 0                                      reach 2^23 and above.
-canceller: bit 7 of y + A stuck at 0 in the     No input reaches it. For y < 0 the residual is y + A, which
-residual's low-saturation compare               lies between -512 and 510 because A is at most 511. Every
-                                                sum below -384 has bit 7 clear, so clearing the bit never
-                                                takes a sum below -512. The residual reaches exactly its
-                                                bounds in the ``enable`` run but can never pass them.
-group activity: bit 5 of the restart            No input reaches it. The counter starts from 0 at every
-counter's increment inverted                    restart and stops at 32. The changed counter visits 33, 2,
-                                                35, 4 and so on up to 63 and then 32, so it also ends the
-                                                hold after exactly 32 cycles. The ``enable`` and
-                                                ``dsp_reset`` runs check that hold at the ports.
-commit transfer: the dsp side's coarse bound    No port stimulus reaches it. The transfer register is
-check of group 1 stuck at "in bounds"           written only by an accepted COMMIT, and the hclk side
-                                                refuses every COMMIT that has an enabled group out of
-                                                bounds, so the dsp side never sees an out-of-bounds delay
-                                                of an enabled group. DSP_REFUSED cannot be set either.
-clock gate: enable or reset of a group's        Power only. While the group is inactive, its replica is
-datapath gate stuck at 1                        masked in the canceller, the echo power and the phase
-                                                detector, and its phase and frequency are forced to zero.
-                                                Every register under the gate is either masked that way or
-                                                reloaded during the 32-cycle restart hold, so a clock that
-                                                never stops changes no output.
-==============================================  ============================================================
+.. code-block:: sh
+
+   signoff run signoff/echo_canceller.toml --only mutants -j 4 --out build/signoff/mutants_default
+   signoff run signoff/echo_canceller.toml --only mutants --seed 1 -j 4 --out build/signoff/mutants_seed1
+
+``mutants/mutants.csv`` in the output folder gives each mutant's change, verdict and the run that caught it. A survivor is answered with a directed check in the run whose subject it is. Where no sequence at the ports can tell it from the design, its reason is given below, with a proof that it is equal in function to the RTL where one could be made. Three draws were answered this way:
+
+=========  ============  ============  ================  ================
+Draw       All, before   All, after    Control, before   Control, after
+=========  ============  ============  ================  ================
+default    28 of 30      28 of 30      18 of 20          18 of 20
+seed 1     26 of 30      28 of 30      17 of 20          18 of 20
+seed 2     29 of 30      30 of 30      20 of 20          20 of 20
+=========  ============  ============  ================  ================
+
+"Before" is the testbench without the directed checks of the seed 1 and seed 2 survivors. Every mutant that still survives is one of those listed as equal in function.
+
+Directed checks
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - Mutant (draw)
+     - Check
+     - Run
+   * - echo power: bit 23 of the power register stuck at 0 (first run of the check)
+     - Full-scale windows reach 2^23 and above, and the run fails unless snapshots with and without bit 23 set are compared.
+     - ``snapshot``
+   * - phase loop: bit 2 of group 1's proportional term stuck at 0 (seed 1)
+     - Three commits of gains alone set the proportional shifts to 14 and 15, 19 and 20, and 30 and 31, each followed by a snapshot. The term (pd x 2^16) >>> kp has non-zero low bits only for shifts of 14 and above, and P accumulates it, so a single wrong bit changes the snapshot's PHASE.
+     - ``enable``
+   * - commit transfer: the snapshot time-out counter starts from 16 (seed 1)
+     - With dsp_clk stopped, SNAPSHOT_TIMEOUT must still be 0 when STATUS is read 1,012 hclk cycles after the SNAPSHOT write, and set after 1,040. The same check is made for COMMIT_TIMEOUT. The read at 1,012 leaves about ten cycles of margin to the time-out of 1,024 hclk cycles.
+     - ``ahb_errors``
+   * - commit transfer: COMMIT_FRAME loaded in every hclk cycle (seed 1)
+     - After an hclk reset, with CONFIGURED at 1 from an earlier commit, COMMIT_FRAME must read 0 until the next commit completes.
+     - ``hclk_reset``
+   * - register file: BOUND_ERROR set by any transfer with write data bit 0 (seed 2)
+     - With an enabled group out of bounds in the shadow registers, a write of AMPLITUDE with bit 0 set must leave BOUND_ERROR at 0. Only the COMMIT that follows sets it.
+     - ``delay_limits``
+
+Mutants equal in function
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Mutant (draw)
+     - Reason
+     - Proof
+   * - canceller: bit 7 of y + A stuck at 0 in the residual's low-saturation compare (default)
+     - For y < 0 the sum y + A lies between -512 and 510, because A is at most 511. Every sum below -384 has bit 7 clear, so clearing the bit never takes a sum below -512. The residual reaches its bounds in the ``enable`` run but can never pass them.
+     - ``canceller_residual_low_bit7``
+   * - group activity: bit 5 of the restart counter's increment inverted (default)
+     - The counter starts from 0 at every restart and reset and stops at 32. The mutant visits 33, 2, 35, 4 and so on up to 63 and then 32, so it also ends the hold after exactly 32 cycles.
+     - ``restart_count_bit5``
+   * - commit transfer: the dsp side's coarse bound check of group 1 stuck at "in bounds" (default)
+     - The transfer register is written only by an accepted COMMIT, and the hclk side accepts COMMIT only when every enabled group's coarse delay in the same shadow registers lies in bounds. The dsp side never sees an out-of-bounds delay of an enabled group, so DSP_REFUSED cannot be set either.
+     - ``coarse_bound_group1``, with that assumption
+   * - commit transfer: bit 2 of the commit time-out counter inverted at its output (seed 1)
+     - While the commit counts, the register holds the count with bit 2 inverted on odd counts, so the counter shows the true count on every odd count. The time-out compares with 1,023, which is odd, and fires in the same cycle. While the counter stands still its bit 2 toggles, but COMMIT clears it before it counts again.
+     - ``commit_count_bit2``, with a lemma
+   * - clock gate: enable of group 0's datapath gate held on (default)
+     - Power only. The gate closes only while the group is disabled and no active word is in flight. The group's replica is then masked in the canceller, the echo power and the phase detector, its LMS update is off and P and F are forced to zero for every inactive word. The gate opens again with the commit that enables the group, and every register under it is reloaded well within the 32-cycle restart hold, so a clock that never stops changes no output.
+     - none
+   * - clock gate: reset force of group 0's datapath gate inverted (seed 1)
+     - Outside a dsp reset the gate is always on, as above. In a reset it follows the enable and the words in flight, so when the group was idle, P, F and the proportional term keep their values instead of being reset. Each of them is forced to zero for an inactive word, and the group stays inactive after the reset until 32 cycles after the commit that enables it, with the gate open from that commit on.
+     - none
+   * - history: reset force of group 0's read-word gate stuck off (seed 1)
+     - The read word register has no reset. With the force it takes the zero read data of the reset, without it it keeps the word read before the reset. The reset disables the group, and the register is reloaded in every frame from the commit that enables it, so neither value reaches a word that is not masked.
+     - none
+   * - alignment: reset force of group 0's window gate stuck off (seed 1)
+     - The reason is that of the read word above. The three-word window has no reset and is refilled within three frames of the commit that enables the group, long before the 32-cycle hold ends.
+     - none
+
+No proof was attempted for the four clock gates. Their registers are data that the whole group datapath masks or reloads, so a miter would need two copies of the group's datapath with its multipliers, and the registers under the gate agree again only some cycles after it reopens.
+
+Proofs
+~~~~~~
+
+``make mutant-proofs`` proves every mutant listed in ``tests/mutants/proofs.txt`` and passes only when each one is decided as equal. For each mutant, the script applies its patch to a copy of the RTL module and renames the copy. Yosys then builds a miter of the module and its mutant that compares every output in every cycle, or reads a wrapper from ``tests/mutants`` where the proof needs an input assumption or a lemma. Both copies start with every register at zero, as in the sign-off's own mutant proof, and every input stays free, the resets included. A module with two clocks has its flip-flops rewritten to sample both clocks as inputs (``clk2fflogic``), so every order of hclk and dsp_clk edges is covered. ABC's sequential equivalence proof (``dprove``: signal correspondence by induction, interpolation and property-directed reachability) must then answer that no output can differ. An undecided proof, a time-out or a crash fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 40 8 8
+
+   * - Proof
+     - Module
+     - Assumption or lemma
+     - Result
+     - Time
+   * - ``canceller_residual_low_bit7``
+     - canceller
+     - none
+     - equal
+     - 0.4 s
+   * - ``restart_count_bit5``
+     - group_activity
+     - none
+     - equal
+     - 0.2 s
+   * - ``coarse_bound_group1``
+     - config_transfer
+     - COMMIT only with each enabled group's coarse delay in 32 to 8,176, and scan_en at 0
+     - equal
+     - 30 s
+   * - ``commit_count_bit2``
+     - config_transfer
+     - scan_en at 0, and a lemma on the two counters that is proved with the outputs
+     - equal
+     - 1.7 s
+
+The assumption of ``coarse_bound_group1`` is what the register file guarantees: it raises commit_start only when its own bound check on the same shadow registers passes, as the interface specification requires in section COMMAND. Without the assumption the proof finds the difference, so the mutant is equal in function only together with that check. The lemma of ``commit_count_bit2`` states that while the commit counts, the mutant's counter equals the design's count with bit 2 inverted on odd counts. It is proved together with the outputs, not assumed, and a wrong lemma is refused. Without it ABC gave no answer within its limits, because the proof then has to step through all 1,024 counts. The planted mutant of that set-up keeps the counter change, so that the lemma holds and the outputs themselves must differ.
+
+``make mutant-proofs-rejects`` runs the same set-ups on planted mutants from ``tests/cases``, each a mutant that the testbench catches, and passes only when every proof answers that they differ. A cycle is one clock cycle of the single-clock set-ups, and a step one change of the clock inputs in the two-clock set-ups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 22 18
+
+   * - Planted mutant
+     - Set-up
+     - Caught by the testbench
+     - Proof's answer
+   * - ``mutant_canceller_residual_high``: residual 511 for every negative imaginary sample
+     - ``canceller_residual_low_bit7``
+     - seed 1 draw, mutant 10
+     - different in cycle 0
+   * - ``mutant_activity_stage4_reset``: stage 4 of the activity held in reset
+     - ``restart_count_bit5``
+     - default draw, mutant 11
+     - different in cycle 36
+   * - ``mutant_transfer_control_kept``: applied enable, LMS and loop bits never updated
+     - ``coarse_bound_group1``
+     - default draw, mutant 91
+     - different in step 9
+   * - ``mutant_count_bit2_control_kept``: the same, together with the counter change of ``commit_count_bit2``
+     - ``commit_count_bit2``
+     - mutant 91 with the counter change added, caught by ``gaps``, ``dsp_reset`` and ``enable`` in a bench built from it
+     - different in step 7
+
+==========================================  ==============================================================
+File                                        Contents
+==========================================  ==============================================================
+``tests/mutants/run_proofs.py``             applies each patch, builds the miter and runs the proof
+``tests/mutants/proofs.txt``                the proofs: patch, miter or wrapper, and clocks
+``tests/mutants/*.patch``                   the mutants as changes to the RTL
+``tests/mutants/config_transfer_proof.sv``  wrapper with the COMMIT bound assumption
+``tests/mutants/commit_count_proof.sv``     wrapper with the counter lemma
+``tests/mutants/clock_gate_cell.sv``        clock gate cell model: a latch and an AND gate
+``tests/cases/mutant_*.patch``              planted mutants for ``make mutant-proofs-rejects``
+==========================================  ==============================================================
 
 Scan shift simulation
 ---------------------

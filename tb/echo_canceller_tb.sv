@@ -1791,6 +1791,7 @@ module echo_canceller_tb;
     check_shadow_registers("hclk reset: shadow defaults");
     check_status(32'h2, 32'h3FF, "hclk reset: STATUS after the reset");
     read_expect(SNAPSHOT_FRAME, 0, 32'hFFFF_FFFF, 0, "hclk reset: SNAPSHOT_FRAME with SNAPSHOT_VALID 0");
+    read_expect(COMMIT_FRAME, 0, 32'hFFFF_FFFF, 0, "hclk reset: COMMIT_FRAME before the next commit completes");
     read_expect(group_base(0) + PHASE, 0, 32'hFFFF_FFFF, 0, "hclk reset: PHASE with SNAPSHOT_VALID 0");
     read_expect(group_base(0) + TAP, 0, 32'hFFFF_FFFF, 0, "hclk reset: TAP with SNAPSHOT_VALID 0");
     wait_dsp(600);
@@ -1881,11 +1882,14 @@ module echo_canceller_tb;
     for (int i = 0; i < 4; i++) begin
       int coarse = (i == 0) ? 31 : (i == 1) ? 8177 : (i == 2) ? 0 : 8191;
       set_group(0, 1, 1, 1, 0, 1, coarse, 1, 9, 1, 11);
+      write_expect(AMPLITUDE, far_amplitude + 1, 0, "delay limits: a write with bit 0 set");
+      check_status(0, 32'h20, $sformatf("delay limits: no BOUND_ERROR from coarse %0d before COMMIT", coarse));
       write_expect(COMMAND, DO_COMMIT, 1, $sformatf("delay limits: COMMIT with coarse %0d", coarse));
       check_status(32'h20, 32'h24, $sformatf("delay limits: BOUND_ERROR after coarse %0d", coarse));
       write_expect(COMMAND, DO_CLEAR, 0, "delay limits: CLEAR");
       check_status(0, STICKY_BITS, "delay limits: sticky bits after CLEAR");
     end
+    write_if_changed(AMPLITUDE, far_amplitude);
     set_group(1, 1, 1, 1, 0, 0, 8177, 1, 9, 1, 11);
     set_group(0, 0, 1, 1, 0, 1, 31, 0, 9, 1, 11);
     write_expect(COMMAND, DO_COMMIT, 1, "delay limits: COMMIT with group 1 at coarse 8177");
@@ -2098,6 +2102,8 @@ module echo_canceller_tb;
     check_status(32'h04, 32'h08C, "ahb errors: pending commit A");
     while (hclk_count < start + 1000) @(negedge hclk);
     check_status(32'h04, 32'h0C, "ahb errors: no time-out after 1,000 hclk cycles");
+    while (hclk_count < start + 1012) @(negedge hclk);
+    check_status(32'h04, 32'h0C, "ahb errors: no time-out after 1,012 hclk cycles");
     while (hclk_count < start + 1040) @(negedge hclk);
     check_status(32'h0C, 32'h1C, "ahb errors: COMMIT_TIMEOUT after 1,024 hclk cycles");
     write_expect(group_base(0) + DELAY, 32'h0000_0FA0, 0, "ahb errors: shadow write after the time-out");
@@ -2118,6 +2124,8 @@ module echo_canceller_tb;
     write_expect(COMMAND, DO_SNAPSHOT, 0, "ahb errors: snapshot with the clock stopped");
     start = hclk_count;
     check_status(32'h80, 32'h180, "ahb errors: snapshot pending");
+    while (hclk_count < start + 1012) @(negedge hclk);
+    check_status(32'h80, 32'h280, "ahb errors: no snapshot time-out after 1,012 hclk cycles");
     while (hclk_count < start + 1040) @(negedge hclk);
     check_status(32'h280, 32'h380, "ahb errors: SNAPSHOT_TIMEOUT");
     read_expect(group_base(0) + TAP, 0, 0, 1, "ahb errors: TAP while the late snapshot is busy");
@@ -2172,6 +2180,7 @@ module echo_canceller_tb;
   task automatic test_enable();
     int values[TAP_WORDS];
     int amplitudes[$] = '{0, 511, 1, 256, 510, 255};
+    int high_shifts[$] = '{14, 19, 30};
     longint requested;
     setting_t s;
     bit [31:0] status;
@@ -2210,6 +2219,17 @@ module echo_canceller_tb;
     set_group(1, 1, 1, 0, 0, 0, 190, 3, 7, 0, 9);
     commit("enable: gains only");
     wait_dsp(400);
+
+    note("enable: loop shifts at the top of their range, where the proportional term keeps its low bits");
+    foreach (high_shifts[i]) begin
+      int kp = high_shifts[i];
+      set_group(0, 1, 1, 1, 0, 0, 44, 1, 10, kp, 31 - i);
+      set_group(1, 1, 1, 1, 0, 0, 190, 3, 7, kp + 1, 30 - i);
+      commit($sformatf("enable: proportional shifts %0d and %0d", kp, kp + 1));
+      wait_dsp(300);
+      snapshot($sformatf("enable: phase with proportional shifts %0d and %0d", kp, kp + 1));
+    end
+    set_group(0, 1, 1, 1, 0, 0, 44, 1, 10, 2, 12);
     write_if_changed(AMPLITUDE, far_amplitude);
     set_group(1, 1, 1, 1, 0, 0, 190, 3, 9, 1, 11);
 
