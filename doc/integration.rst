@@ -176,7 +176,7 @@ File                             Contents and origin
 ``echo_canceller_shift.sdc``     The shift-mode constraints, a copy of the block's own
 ===============================  ======================================================================
 
-Each timing model is written by ``write_timing_model`` in a session that loads one corner alone, because with several corners loaded the fast model gets the slow clock-to-output and hides hold at the top. The session reads the corner's SPEF and applies the constraints of the model's mode on the built trees. Those constraints are the block's own without the ``set_driving_cell`` line, because ``write_timing_model`` can count the clock port's driving cell into every arc. The parasitics are OpenRCX's extraction of the final DEF, in OpenROAD, with the kit's rules, which is the extraction that sign-off uses. The router's own extraction read 10.2% more capacitance and 5.1% more resistance than OpenRCX on run 19, so it is not used for the views. ASAP7 has a single set of extraction rules, so the three SPEF files hold the same parasitics under the names of their corners.
+Each timing model is written by ``write_timing_model`` in a session that loads one corner alone, because with several corners loaded the fast model gets the slow clock-to-output and hides hold at the top. The session reads the corner's SPEF and applies the constraints of the model's mode on the built trees. Those constraints are the block's own without the ``set_driving_cell`` line, because ``write_timing_model`` can count the clock port's driving cell into every arc. The parasitics are OpenRCX's extraction of the final DEF, in OpenROAD, with the kit's rules, which is the extraction that sign-off uses. The router's own extraction read 10.2% more capacitance than OpenRCX on run 19, and about half its resistance once the cut layers carry the kit's via resistance, so it is not used for the views. ASAP7 has a single set of extraction rules, so the three SPEF files hold the same parasitics under the names of their corners.
 
 The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. The block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, but not in their clock-to-output arcs. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``.
 

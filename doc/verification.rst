@@ -74,7 +74,7 @@ The phase loop delay is measured with group 0 enabled, its taps loaded, the LMS 
 Runs
 ----
 
-The run list holds the ten runs below and two more seeds of the convergence and gaps runs. All twelve runs together cover about 394,000 dsp_clk cycles, 270,000 of them in the snapshot run, and take about 9 s in Verilator.
+The run list holds the ten runs below and two more seeds of the convergence and gaps runs. In the release run's sign-off (run 20) the twelve runs compared 396,376 dsp_clk cycles with the model, 269,751 of them in the snapshot run, and took 5.6 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +315,7 @@ To see the check fail, make a netlist copy in which the last flops of chains 2 a
    tclsh tests/cases/swap_scan_links.tcl NETLIST CHAIN_REPORT build/scan_damaged/6_final.v
    tclsh tests/scan/run_scan.tcl build/scan_damaged/6_final.v CHAIN_REPORT build/scan_damaged
 
-Results on the routed netlist of the current flow (8,389 scan flops, no other flip-flop or latch):
+Results on the routed netlist of the release run, run 20, which is that of run 19 (8,389 scan flops, no other flip-flop or latch):
 
 ====================================  =======  ======  ============  ==========
 Chains                                Clock    Length  Bits checked  Output
@@ -326,7 +326,7 @@ Chains                                Clock    Length  Bits checked  Output
 15                                    hclk     428     1,284         as shifted
 ====================================  =======  ======  ============  ==========
 
-Every chain passed. The run took about 3.5 minutes, almost all of it in building the netlist. The netlist copy with swapped links failed on chains 2 and 3 alone, where no length and polarity reproduce the output, and the script ended with ``SCAN FAIL`` and exit code 1.
+Every chain passed. The run took 166 s, almost all of it in building the netlist. The netlist copy with swapped links (``make scan-shift-rejects`` on run 19's netlist) failed on chains 2 and 3 alone, where no length and polarity reproduce the output, and the script ended with ``SCAN FAIL`` and exit code 1.
 
 The kit's scan flop model races in this simulation. The clock tree has no delay, so a flop whose clock leaf is evaluated later in the same time step takes the new value of the flop before it, and a chain then behaves as about half its length. The script therefore replaces the four scan flop models with ones that update by nonblocking assignment, as the flow's own flop models for Verilator do. The ICG cells and all combinational cells keep the kit's models.
 

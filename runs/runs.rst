@@ -31,6 +31,7 @@ run17   final   +16.5     0       +21.7      +0.5       0         0    26,874   
 run18   final   +16.5     0       +21.7      +0.5       0         0    26,874      66,024     run 17 again on a new machine; RC data
 run19   final   +3.1      0       +22.8      +5.2       0         0    26,874      66,265     layer RC table fitted to OpenRCX
 run19f  final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     run 19's final report on OpenRCX
+run20   final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     release 1.0, run 19 rebuilt; SIGNOFF PASS
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -43,3 +44,5 @@ The records:
 * layer_rc_run19.rst: the layer RC table fitted on run 18 and checked on run 19, the stage guard table, and the whole sign-off run on run 19; layer_rc_check_run18_kit.txt, layer_rc_check_run19.txt, stage_guards_run19.txt, signoff_run19_excerpt.txt and timing_run19_excerpt.txt hold the reports.
 * views_run19.rst: the timing views of run 19 in both modes, their checks, and their port arcs against the block's own timing.
 * drc_windows_run19.rst: the DRC deck on six further draws of run 19's windows.
+* mutants_run19.rst: the survivors of the mutant check in three draws, the directed checks and the proofs that answer them.
+* release_1_0.rst, signoff_release_excerpt.txt and timing_release_excerpt.txt: run 20, the release run from a clean checkout, with the whole sign-off run at the release bars.
