@@ -32,7 +32,7 @@ The figures come from the release run (run 20): `make release` from a clean chec
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and release 1.0 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The mutant survivors of three draws are caught by directed checks or shown equal in function, the DRC deck ran on six further draws of the windows, and the views hold a timing model for each mode and corner. CI (`bash .ci/run`) passed in 13 minutes 49 seconds on a clean clone of commit daeb6ce, with its two lanes side by side.
+Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and release 1.0 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The mutant survivors of three draws are caught by directed checks or shown equal in function, the DRC deck ran on six further draws of the windows, and the views hold a timing model for each mode and corner. CI (`bash .ci/run`, with an empty HOME) passed all five steps in 13 minutes 38 seconds on a clean clone of commit 967e5b5, with its two lanes side by side (about 27 minutes before).
 
 Open:
 
