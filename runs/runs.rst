@@ -32,6 +32,7 @@ run18   final   +16.5     0       +21.7      +0.5       0         0    26,874   
 run19   final   +3.1      0       +22.8      +5.2       0         0    26,874      66,265     layer RC table fitted to OpenRCX
 run19f  final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     run 19's final report on OpenRCX
 run20   final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     release 1.0, run 19 rebuilt; SIGNOFF PASS
+run21   final   +11.3     0       +21.6      +6.9       0         0    26,874      66,265     run 19 routed with router seed 3
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -46,3 +47,4 @@ The records:
 * drc_windows_run19.rst: the DRC deck on six further draws of run 19's windows.
 * mutants_run19.rst: the survivors of the mutant check in three draws, the directed checks and the proofs that answer them.
 * release_1_0.rst, signoff_release_excerpt.txt and timing_release_excerpt.txt: run 20, the release run from a clean checkout, with the whole sign-off run at the release bars.
+* route_seed_run21.rst: run 19's global routes routed again with another router seed, against the stage guards and sign-off's slack.

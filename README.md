@@ -38,7 +38,7 @@ Open:
 
 * The planned size of about 50,000 placed instances is missed by about a quarter at two taps per group, the smallest allowed (runs/first_synthesis.rst). The specification gives the corrected size.
 * Hold at the fast corner is the thinnest margin (+6.9 ps, on a scan link), against the 4 to 6 ps that hold can lose when the block is timed flat in the chip.
-* The stage guards were set from the losses of runs 18 and 19 on this same flow, so run 19 and its rebuild, the release run, meet them by construction. No independent run has tested them.
+* The stage guards were set from the losses of runs 18 and 19 on this same flow, so run 19 and its rebuild, the release run, meet them by construction. Run 21 routed run 19's global routes again with another router seed and lost the same 3.5 ps of setup to sign-off (runs/route_seed_run21.rst), but placement, the clock tree and global routing have not been tested by an independent run.
 * The SRAM has typical-only Liberty views, so SRAM timing (derated by 10%), SRAM power and the drop that rests on it are estimates.
 * The layer RC table's via resistance was fitted to an extraction that gave the cut layers no resistance. Against OpenRCX with the kit's via values the estimates' resistance reads 35 to 66% low. Resistance and clock nets (7.7% above OpenRCX) are reported, not judged.
 * Four mutant survivors, all clock gates (93 of the default draw, 3, 15 and 102 of seed 1), are equal in function by reasoning alone, without a proof.
