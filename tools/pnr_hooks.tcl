@@ -20,3 +20,13 @@ proc flow_net_layers {net_name layers} {
 proc flow_check_routes {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# Open a trial whose edits can be taken back, wiring and parasitics included (laypnr's begin_trial).
+proc flow_trial_begin {} {
+    begin_trial
+}
+
+# Take back every edit since the trial opened (laypnr's end_trial -undo).
+proc flow_trial_undo {} {
+    end_trial -undo
+}
