@@ -347,7 +347,7 @@ check-vt-share-rejects:
 
 .PHONY: scan-shift scan-shift-rejects fourstate fourstate-rejects
 
-FINAL_NETLIST := $(FLOW_OUT)/results/asap7/$(TOP)/base/6_final.v
+FINAL_NETLIST ?= $(FLOW_OUT)/results/asap7/$(TOP)/base/6_final.v
 SCAN_REPORT := $(FLOW_OUT)/scan_chains.rpt
 
 # Scan shift through every chain of the routed netlist
@@ -636,3 +636,97 @@ mutant-proofs-rejects:
 	        exit 1; \
 	    fi; \
 	done
+
+# ---------------------------------------------------------------------------------------------------
+# ECO on the routed layout of release 1.0: delay cells for hold and spare gates, in a layout variant of
+# its own, so that the stages above still build release 1.0 unchanged
+
+.PHONY: eco eco-endpoints eco-hold-list eco-spare-table
+
+ECO_VARIANT := eco
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_OUT := build/eco
+ECO_CHANGES ?= eco/changes/hold.txt eco/changes/spares.txt
+ECO_LIBS = $(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIB)
+
+ifneq ($(filter eco%,$(MAKECMDGOALS)),)
+ifeq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
+include $(PLATFORM_MK)
+endif
+endif
+
+# Hold endpoints below 20 ps of a routed layout, in one session for each mode and corner, with the added
+# delay of each delay cell measured at the worst scan link
+ECO_FROM ?= $(ORFS_RESULTS)
+ECO_ENDPOINTS ?= $(ECO_OUT)/endpoints
+ECO_DELAY_CELLS := HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+ECO_LIBS_ss = $(PLATFORM_LIBS_SS)
+ECO_LIBS_tt = $(PLATFORM_LIBS_TT)
+ECO_LIBS_ff = $(PLATFORM_LIBS_FF)
+ECO_TABLES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(ECO_ENDPOINTS)/$(mode)_$(corner).tsv))
+endpoint_mode = $(word 1,$(subst _, ,$*))
+endpoint_corner = $(word 2,$(subst _, ,$*))
+
+eco-endpoints: $(ECO_TABLES)
+
+$(ECO_ENDPOINTS)/%.tsv: $(ECO_FROM)/6_final.odb $(ECO_FROM)/6_final_openrcx.spef eco/hold_endpoints.tcl tools/pnr_hooks.tcl
+	@mkdir -p $(ECO_ENDPOINTS)
+	ECO_MODE=$(endpoint_mode) ECO_CORNER=$(endpoint_corner) ECO_SLACK_LIMIT_PS=20 \
+	ECO_LIBS="$(ECO_LIBS_$(endpoint_corner)) $(PLATFORM_MACRO_LIB)" ECO_DB=$(abspath $(ECO_FROM)/6_final.odb) \
+	ECO_SPEF=$(abspath $(ECO_FROM)/6_final_openrcx.spef) ECO_SDC=$(abspath flow/constraints/$(endpoint_mode).sdc) \
+	ECO_OUT=$(abspath $@) ECO_CELLS_OUT=$(abspath $(@:.tsv=_cells.tsv)) ECO_DELAY_CELLS="$(ECO_DELAY_CELLS)" \
+	TOOL_HOOKS=$(abspath tools/pnr_hooks.tcl) $(PNR_RUN) eco/hold_endpoints.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+	@grep '^hold endpoints: [0-9]' $(@:.tsv=.log)
+
+# Write the committed hold list from the endpoints of release 1.0 (by hand, when the layout it starts
+# from changes)
+eco-hold-list: $(ECO_TABLES)
+	python3 eco/hold_fixes.py $(ECO_ENDPOINTS) --cells $(ECO_DELAY_CELLS) --list eco/changes/hold.txt \
+	    --summary $(ECO_OUT)/hold_summary.txt --source "release 1.0"
+
+# Apply the change lists to the routed database of release 1.0, then let the final report and the GDS
+# merge run on the result as on any other variant
+STAMP_INPUTS_eco := $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc eco/apply_changes.tcl $(ECO_CHANGES) \
+                    flow/scripts/supply_connect.tcl $(STAMP_INPUTS_final)
+$(STAMPS)/eco.sha256: $(FLOW_OUT)/final.done
+
+eco: $(ECO_OUT)/eco.done
+
+$(ECO_OUT)/eco.done: $(STAMPS)/eco.sha256
+	@mkdir -p $(ECO_RESULTS) $(ECO_OUT)
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_START=$(abspath $(ORFS_RESULTS)/6_final.odb) ECO_LIBS="$(ECO_LIBS)" ECO_CHANGES="$(abspath $(ECO_CHANGES))" \
+	ECO_SUPPLY_CONNECT=$(abspath flow/scripts/supply_connect.tcl) ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_NETS=$(abspath $(ECO_OUT)/rerouted_nets.txt) \
+	$(PNR_RUN) eco/apply_changes.tcl > $(ECO_OUT)/apply.log 2>&1 || { tail -20 $(ECO_OUT)/apply.log; exit 1; }
+	@grep '^eco: ' $(ECO_OUT)/apply.log
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory check-cells CELLS_DB=$(ECO_RESULTS)/6_final.odb
+	python3 eco/spare_table.py $(ECO_RESULTS)/6_final.def --out $(ECO_OUT)/spare_cells.txt
+	@touch $@
+	@echo "$$(date -u +%FT%TZ) eco: $$(tr '\n' ' ' < $(ECO_REPORTS)/6_final_summary.txt)" >> $(STATUS)
+
+# Copy the table of spares as placed into the repository (by hand, after the spare list changes)
+eco-spare-table: $(ECO_OUT)/eco.done
+	cp $(ECO_OUT)/spare_cells.txt eco/spare_cells.txt
+
+# Show on a scratch variant that a spare can be wired in by metal alone: the trial change list moves no
+# cell, and sign-off's frozen check holds the base layers of release 1.1 against it
+ECO_TRIAL_VARIANT := eco_trial
+ECO_TRIAL_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/$(ECO_TRIAL_VARIANT)
+
+.PHONY: eco-metal-trial
+
+eco-metal-trial: $(ECO_OUT)/eco.done
+	@mkdir -p $(ECO_TRIAL_RESULTS) $(ECO_OUT)/trial
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_TRIAL_RESULTS)/6_final.sdc
+	ECO_METAL_ONLY=1 ECO_START=$(ECO_RESULTS)/6_final.odb ECO_LIBS="$(ECO_LIBS)" \
+	ECO_CHANGES=$(abspath eco/trial/metal_only.txt) ECO_SUPPLY_CONNECT=$(abspath flow/scripts/supply_connect.tcl) \
+	ECO_DB=$(ECO_TRIAL_RESULTS)/6_1_fill.odb ECO_NETS=$(abspath $(ECO_OUT)/trial/rerouted_nets.txt) \
+	$(PNR_RUN) eco/apply_changes.tcl > $(ECO_OUT)/trial/apply.log 2>&1 || { tail -20 $(ECO_OUT)/trial/apply.log; exit 1; }
+	@grep '^eco: ' $(ECO_OUT)/trial/apply.log
+	$(ORFS) FLOW_VARIANT=$(ECO_TRIAL_VARIANT) do-6_report do-gds
+	signoff run signoff/$(TOP)_trial.toml --only frozen,routing --out build/signoff/eco_metal_trial

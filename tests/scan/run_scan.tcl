@@ -54,8 +54,13 @@ if {$chains != 16} { fail "the report lists $chains chains, not 16" }
 set text [slurp $netlist]
 set scan_flops [regexp -all -line {^\s*SDFH\w+_ASAP7_75t_\w+\s} $text]
 set plain_flops [regexp -all -line {^\s*(DFF|DHL|DLL|ASYNC_DFF)\w*_ASAP7_75t_\w+\s} $text]
+
+# Leave out the spare flops, which stand unclocked and unconnected until a metal-only fix uses one
+set spare_flops [regexp -all -line {^\s*SDFH\w+_ASAP7_75t_\w+\s+spare_\w+\s} $text]
+set scan_flops [expr {$scan_flops - $spare_flops}]
 unset text
-step "$scan_flops scan flops in the netlist, $stitched on the chains, $plain_flops other flip-flops or latches"
+step "$scan_flops scan flops in the netlist, $stitched on the chains, $spare_flops spare flops off the chains,\
+      $plain_flops other flip-flops or latches"
 if {$plain_flops != 0} { fail "$plain_flops flip-flops or latches are not scan flops" }
 if {$scan_flops != $stitched} { fail "the netlist has $scan_flops scan flops but the chains hold $stitched" }
 

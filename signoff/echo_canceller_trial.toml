@@ -1,0 +1,19 @@
+# Echo canceller metal-only trial on release 1.1, not released
+
+include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
+
+[vars]
+start = "build/flow/results/asap7/echo_canceller/eco"
+layout = "build/flow/results/asap7/echo_canceller/eco_trial"
+
+[files]
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# Release 1.1 as routed, with every cell, filler and M1 shape kept
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "base_layers"]
+layers = ["M1"]
+except = ["spare_*"]
+reason = "the spare gates, their scan flops and tie cells are added for later metal-only fixes, with every input tied low and every output open"
