@@ -27,9 +27,13 @@ help:
 	@echo "make route          detailed routing, antenna check and filler cells"
 	@echo "make final          final DEF, extraction report and the merged GDS (make alone goes this far)"
 	@echo "make picture        PNG of the routed block in $(FLOW_OUT)/layout.png"
-	@echo "make signoff        the whole sign-off run on the final DEF and GDS, then the project's checks"
-	@echo "make release        the whole sign-off run with the release bars, the project's checks and the views"
+	@echo "make signoff        the flow, the ECO stage, the whole sign-off run on the ECO layout, then the project's checks"
+	@echo "make release        release 1.0: the whole sign-off run with the release bars, the project's checks and the views"
 	@echo "make check-cells    every cell of the final layout on the approved list"
+	@echo "make eco            release 1.1: the committed change lists applied to the routed layout of 1.0"
+	@echo "make eco-hold-list  the hold list written again from the endpoints of release 1.0"
+	@echo "make eco-metal-trial  a spare wired in by metal alone on a scratch copy, with its sign-off check"
+	@echo "make release-1.1    the whole sign-off run of the ECO layout with the release bars, checks and views"
 	@echo "make ci-flow        CI: the flow through global placement, its gate and the floorplan check"
 	@echo "make final FROM=5_3_fillcell   restart one stage of the layout flow at one of its steps"
 	@echo "make orfs ORFS_TARGET=...      any target of the layout flow, without redoing synthesis"
@@ -54,7 +58,7 @@ $(PLATFORM_MK): $(STAMPS)/platform.sha256
 
 FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
               check-cell-list flow-gate flow-gate-rejects check-floorplan check-floorplan-rejects \
-              check-cells check-cells-rejects release
+              check-cells check-cells-rejects release release-1.1
 ifneq ($(if $(MAKECMDGOALS),$(filter $(FLOW_GOALS),$(MAKECMDGOALS)),all),)
 include $(PLATFORM_MK)
 endif
@@ -207,14 +211,15 @@ $(PICTURE): $(STAMPS)/picture.sha256
 	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; \
 	if [ $$size -ge 300000 ]; then echo "picture: over 300 KB, draw it narrower"; rm -f $@; exit 1; fi
 
-# Sign-off: the sign-off command on the final DEF and GDS, then the project's own checks, whose make
-# targets are listed in SIGNOFF_CHECKS
+# Sign-off: the flow and the ECO stage, the sign-off command on the ECO layout, then the project's own
+# checks on it. Release 1.0's own checks are listed in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= check-cells check-vt-share scan-shift fourstate layer-rc-check stage-guards
 
 signoff: $(FLOW_OUT)/final.done
-	@echo "$$(date -u +%FT%TZ) signoff: whole run started" >> $(STATUS)
-	signoff run signoff/$(TOP).toml
-	@for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+	$(MAKE) --no-print-directory eco
+	@echo "$$(date -u +%FT%TZ) signoff: whole run of the ECO layout started" >> $(STATUS)
+	signoff run signoff/$(TOP)_eco.toml
+	$(eco_checks)
 
 # Release: the whole sign-off run with the release bars, where nothing may stay open, then the
 # project's own checks, then the views and their check
@@ -730,3 +735,68 @@ eco-metal-trial: $(ECO_OUT)/eco.done
 	@grep '^eco: ' $(ECO_OUT)/trial/apply.log
 	$(ORFS) FLOW_VARIANT=$(ECO_TRIAL_VARIANT) do-6_report do-gds
 	signoff run signoff/$(TOP)_trial.toml --only frozen,routing --out build/signoff/eco_metal_trial
+
+# The committed table of spares as placed must equal the one the ECO stage just wrote
+.PHONY: eco-spares-check eco-spares-check-rejects
+
+SPARE_TABLE ?= eco/spare_cells.txt
+
+eco-spares-check: $(ECO_OUT)/eco.done
+	@if cmp -s $(ECO_OUT)/spare_cells.txt $(SPARE_TABLE); then \
+	    echo "eco-spares-check: $(SPARE_TABLE) equals the table of the layout, $$(grep -c '^spare_' $(SPARE_TABLE)) spares"; \
+	else \
+	    diff $(SPARE_TABLE) $(ECO_OUT)/spare_cells.txt | head -5; \
+	    echo "eco-spares-check: FAIL, $(SPARE_TABLE) differs from the table of the layout"; exit 1; \
+	fi
+
+# Run the check on a copy of the table with one spare 0.054 um to the east, which it must refuse
+eco-spares-check-rejects: $(ECO_OUT)/eco.done
+	@mkdir -p $(ECO_OUT)/rejects
+	awk '$$1 == "spare_00_nand2" { $$6 = sprintf("%.3f", $$6 + 0.054) } { print }' eco/spare_cells.txt \
+	    > $(ECO_OUT)/rejects/spare_cells.txt
+	@if $(MAKE) --no-print-directory eco-spares-check SPARE_TABLE=$(ECO_OUT)/rejects/spare_cells.txt; then \
+	    echo "eco-spares-check-rejects: the check passed a table with a moved spare"; exit 1; \
+	else \
+	    echo "eco-spares-check-rejects: the table with a moved spare was refused, as it must be"; \
+	fi
+
+# Release 1.1: the flow, the ECO stage, the whole sign-off run of the ECO layout with the release bars,
+# the project's own checks on that layout and its views with their check
+RELEASE_1_1_OUT := build/signoff/release_1_1
+
+# The project's own checks on the ECO layout. Layer RC and the stage guards judge the flow's stages,
+# which the ECO does not touch.
+define eco_checks
+$(MAKE) --no-print-directory check-cells CELLS_DB=$(ECO_RESULTS)/6_final.odb
+$(MAKE) --no-print-directory check-vt-share VT_DB=$(ECO_RESULTS)/6_final.odb
+$(MAKE) --no-print-directory scan-shift FINAL_NETLIST=$(ECO_RESULTS)/6_final.v
+$(MAKE) --no-print-directory fourstate
+$(MAKE) --no-print-directory layer-rc-check
+$(MAKE) --no-print-directory stage-guards
+$(MAKE) --no-print-directory eco-spares-check
+endef
+VIEWS_1_1_OUT := build/views_1_1
+
+.PHONY: release-1.1
+
+release-1.1: $(ECO_OUT)/eco.done
+	@echo "$$(date -u +%FT%TZ) release 1.1: whole run with the release bars started" >> $(STATUS)
+	signoff run signoff/$(TOP)_eco.toml --release -j $(RELEASE_CORES) --out $(RELEASE_1_1_OUT)
+	$(eco_checks)
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS_OUT=$(VIEWS_1_1_OUT)
+	@echo "$$(date -u +%FT%TZ) release 1.1: sign-off, own checks and views passed" >> $(STATUS)
+	@echo "release 1.1: sign-off with the release bars, 7 own checks and the views passed"
+
+# Pictures of the ECO layout: the routed block, and the added cells over the die
+.PHONY: eco-pictures
+
+ECO_PICTURE_RUN = PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
+                  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_WIDTH=420 $(PICTURE_RUN)
+
+eco-pictures: $(ECO_OUT)/eco.done
+	PICTURE_FILE=$(ECO_OUT)/layout.png $(ECO_PICTURE_RUN) flow/scripts/picture.tcl > $(ECO_OUT)/picture.log 2>&1 \
+	    || { tail -5 $(ECO_OUT)/picture.log; exit 1; }
+	PICTURE_FILE=$(ECO_OUT)/added_cells.png $(ECO_PICTURE_RUN) eco/added_cells.tcl > $(ECO_OUT)/added_cells.log 2>&1 \
+	    || { tail -5 $(ECO_OUT)/added_cells.log; exit 1; }
+	@grep '^added_cells: ' $(ECO_OUT)/added_cells.log
+	@echo "eco-pictures: $(ECO_OUT)/layout.png, $$(stat -c %s $(ECO_OUT)/layout.png) bytes"

@@ -17,3 +17,21 @@ echo_canceller,setup_slack_ns,0.011124
 echo_canceller,synth_cells,61665
 echo_canceller,timed_endpoints,43687
 echo_canceller,wire_length_um,383433
+echo_canceller_eco,bench_echo_reduction_db,28.8
+echo_canceller_eco,bench_latency_cycles,4
+echo_canceller_eco,bench_phase_loop_cycles,10
+echo_canceller_eco,bench_symbols_per_cycle,4
+echo_canceller_eco,bench_tracked_frequency_error_pct,-0.16
+echo_canceller_eco,cell_area_um2,8566.49
+echo_canceller_eco,core_area_um2,26873.9
+echo_canceller_eco,die_area_um2,28348.2
+echo_canceller_eco,excepted_endpoints,19818
+echo_canceller_eco,exceptions,9
+echo_canceller_eco,hold_slack_ns,0.012931
+echo_canceller_eco,max_delays_ns,15
+echo_canceller_eco,period_ns,1
+echo_canceller_eco,power_mw,77.1786
+echo_canceller_eco,setup_slack_ns,0.010781
+echo_canceller_eco,synth_cells,61665
+echo_canceller_eco,timed_endpoints,43687
+echo_canceller_eco,wire_length_um,384590

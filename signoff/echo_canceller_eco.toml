@@ -10,10 +10,11 @@ layout = "build/flow/results/asap7/echo_canceller/eco"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 1.0 as routed, which the ECO leaves in place
+# Release 1.0 as routed, which the ECO leaves in place, with the supply straps on M8 and M9
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
+layers = ["M8", "V8", "M9"]
 except = ["spare_*"]
 reason = "the spare gates, their scan flops and tie cells are added for later metal-only fixes, with every input tied low and every output open"
 
