@@ -10,10 +10,11 @@ layout = "build/flow/results/asap7/echo_canceller/eco_trial"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# Release 1.1 as routed, with every cell, filler, M1 shape and supply strap kept
+# Release 1.1 as routed, with every cell, filler and supply strap kept. M1 is left out, because every
+# new connection to a cell pin on M1 brings a VIA12 whose lower enclosure lies on M1.
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "base_layers"]
-layers = ["M1", "M8", "V8", "M9"]
+layers = ["M8", "V8", "M9"]
 except = ["spare_*"]
 reason = "the spare gates, their scan flops and tie cells are added for later metal-only fixes, with every input tied low and every output open"
