@@ -68,4 +68,4 @@ The frozen check's configuration keeps ports, pins, pin order, outline, clock tr
 Repeatability
 -------------
 
-See the release record of 1.1 for a rebuild of the stage from a clean checkout.
+The stage was run again on the same start, once at 8 threads and once at 4, after its done marker was removed. Each time it wrote ``6_1_fill.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` byte for byte as before (same MD5), in 1 min 42 s and 1 min 51 s.
