@@ -32,7 +32,7 @@ The clusters stand on six rows of the grid over the full-width rows south of the
 
 .. image:: eco_added_cells.png
 
-The delay cells follow the scan links, so they gather where the stitched chains run between neighbouring flops in the lane rows. Of the 79,735 fillers of 1.0, 78,063 went back unchanged and 1,672 gave way to new cells, with 1,860 new fillers in the gaps left beside them. The detailed router rerouted the touched nets and cleared its 228 first violations to none in four passes, in under ten seconds.
+The delay cells follow the scan links, so they gather where the stitched chains run between neighbouring flops in the lane rows. Of the 79,735 fillers of 1.0, 78,063 went back unchanged and 1,672 gave way to new cells, with 1,860 new fillers in the gaps left beside them. The detailed router rerouted the touched nets and cleared its 228 first violations to none by the sixth pass, in under ten seconds.
 
 Results
 -------
