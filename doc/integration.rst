@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. The released layout is layout run 19, and every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
+The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. The released layout is release 1.1: the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
 
 Outline and pins
 ----------------
 
-The outline and the pins below are those of the final layout of run 19. Positions are in um from the die's south-west corner, measured along the edge.
+The outline and the pins below are those of the final layout of run 19. The ECO of release 1.1 kept them, and sign-off's frozen check on run 22 found the ports, pin shapes, pin order, die and core unchanged. Positions are in um from the die's south-west corner, measured along the edge.
 
 =================  ===========================================================
 Item               Value
@@ -51,12 +51,12 @@ VDD    M9     9.36 + 21.6 k, k = 0 to 9 (9.36 to 203.76)
 VSS    M9     6.16 + 21.6 k, k = 0 to 9 (6.16 to 200.56)
 =====  =====  ==============================================
 
-Route the chip's M9 VDD and VSS straps on the same 21.6 um pitch and at these offsets, so that each lands on a block pin of its own net. The abstract blocks every layer over the whole die, M9 included, so a chip strap over the block must lie on a pin. The sign-off drop (see Power) was computed with every one of these twenty pin shapes held at its ideal voltage, so a strap of the chip that misses a pin leaves the block fed over fewer pins than it was signed off with.
+The frozen check on run 22 found every wire and via on M8, V8 and M9 as in run 19, so the straps of release 1.1 are those of 1.0. Route the chip's M9 VDD and VSS straps on the same 21.6 um pitch and at these offsets, so that each lands on a block pin of its own net. The abstract blocks every layer over the whole die, M9 included, so a chip strap over the block must lie on a pin. The sign-off drop (see Power) was computed with every one of these twenty pin shapes held at its ideal voltage, so a strap of the chip that misses a pin leaves the block fed over fewer pins than it was signed off with.
 
 Clocks
 ------
 
-``dsp_clk`` (1.0 GHz) and ``hclk`` (250 MHz) are asynchronous to each other. The clock trees are built inside the block from the ``dsp_clk`` pin on the west edge and the ``hclk`` pin on the south edge. The figures below come from the whole sign-off run on run 19, in ps. Each register's arrival is taken midway between its early and its late arrival, with the block's derates, and the mean is the block's insertion delay. Port registers are those with a path from or to a port in the functional mode, and the last column gives the one furthest from the mean. The shift mode gives the same arrivals.
+``dsp_clk`` (1.0 GHz) and ``hclk`` (250 MHz) are asynchronous to each other. The clock trees are built inside the block from the ``dsp_clk`` pin on the west edge and the ``hclk`` pin on the south edge. The figures below come from the whole sign-off run on run 19, in ps. The whole sign-off run on run 22 gave the same mean arrivals, spread and port register figures to 0.1 ps, and its frozen check found the clock tree's cells, places and sinks unchanged but for the 80 spare flops, which it counts as added sinks although their clock pins are tied low. Each register's arrival is taken midway between its early and its late arrival, with the block's derates, and the mean is the block's insertion delay. Port registers are those with a path from or to a port in the functional mode, and the last column gives the one furthest from the mean. The shift mode gives the same arrivals.
 
 =========  ======  =========  ========  =========  ======  ======  ===============
 Clock      Corner  Registers  Earliest  Mean       Latest  Spread  Port registers
@@ -124,6 +124,24 @@ shift  every port but the clocks, ``scan_en``    both     3.0 ns of 10 ns, each 
 
 In the shift mode the ports of the dsp_clk side and chains 0 to 12 are timed against ``dsp_clk``, the bus ports and chains 13 to 15 against ``hclk``, and ``scan_en`` against both. The path from ``hresetn`` to ``ahb_readyout`` has no register, so it takes both bus budgets (1.8 ns in and 1.8 ns out of 4.0 ns). In the sign-off run on run 19 it was the worst output path, with 64.0 ps to spare at SS in the functional mode.
 
+Timing margins
+--------------
+
+The whole sign-off run on run 22 (release 1.1) gave this worst slack, in ps, with the derates and clock uncertainties given above (8 ps for hold):
+
+=====  ======  ========  ======
+Mode   Corner  Setup     Hold
+=====  ======  ========  ======
+func   SS      +10.8     +29.4
+func   TT      +139.1    +19.6
+func   FF      +179.0    +12.9
+shift  SS      +3664.0   +29.4
+shift  TT      +3739.1   +19.6
+shift  FF      +3779.0   +12.9
+=====  ======  ========  ======
+
+Release 1.1 keeps at least +12 ps of hold at every corner. Timing the block flat inside the chip has read hold 4 to 6 ps worse than the block alone on this kit, so at least 6 ps are left there. In release 1.0 the fast corner had +6.9 ps, on scan links. The ECO put a delay cell (HB1xp67) ahead of the SI pin of every scan link below +13 ps, 670 in all (runs/eco_hold_endpoints.rst). The worst hold endpoint of 1.1 is a scan link without one, at +12.9 ps at FF. Functional paths are at +13.6 ps and above at FF.
+
 Test
 ----
 
@@ -138,21 +156,44 @@ Chains                                Clock    Length  Output
 15                                    hclk     428     as shifted in
 ====================================  =======  ======  =================
 
-No chain crosses between the clocks, so no lockup latch is needed. The SDFH cell has only an inverting output, so a chain inverts the data once per flip-flop, and a chain of odd length returns the pattern inverted. ``scan_en`` drives every scan enable and the test enable of all 48 clock gates. In the shift mode both clocks run at 10 ns. In the functional mode hold ``scan_en`` at 0 and ``scan_in`` still.
+In release 1.1, 670 of the links pass through a delay cell ahead of the SI pin, and the chains, their order and their lengths are those of 1.0. The 80 spare flops are on no chain. No chain crosses between the clocks, so no lockup latch is needed. The SDFH cell has only an inverting output, so a chain inverts the data once per flip-flop, and a chain of odd length returns the pattern inverted. ``scan_en`` drives every scan enable and the test enable of all 48 clock gates. In the shift mode both clocks run at 10 ns. In the functional mode hold ``scan_en`` at 0 and ``scan_in`` still.
 
 Power
 -----
 
-In the whole sign-off run on run 19 the workload (the testbench's sustained run with echo on both groups, 11.0 us) drew 77.1 mW at TT. Of this, the eight SRAMs take 46.7 mW, which is their Liberty figure on the workload (2.8 mW each) plus the 3 mW per SRAM that the sign-off configuration adds. The clock trees take 3.8 mW and leakage 1.1 mW.
+In the whole sign-off run on run 22 (release 1.1) the workload (the testbench's sustained run with echo on both groups, 11.0 us) drew 77.2 mW at TT, 0.06 mW more than release 1.0 on run 19. Of this, the eight SRAMs take 46.7 mW, which is their Liberty figure on the workload (2.8 mW each) plus the 3 mW per SRAM that the sign-off configuration adds. The clock trees take 3.8 mW and leakage 1.1 mW.
 
-The static drop at that power was 1.28% (9.0 mV) on VSS and 1.23% (8.6 mV) on VDD, both worst at the SRAM ``u_history/g_macro[3].u_ram``, with the rails fed over the block's own M9 pins. This is the block's own drop from its pins. The specification allows 2% per rail, and the chip's grid drop to the block's pins adds to the block's own (design review, case R9). The block therefore takes 64% of the budget on VSS and 61% on VDD, which leaves 0.72% (5.0 mV) on VSS and 0.77% (5.4 mV) on VDD for the chip's grid from its supply to the block's M9 pins, which it must reach on the strap pitch and offsets given under Supply.
+The static drop at that power was 1.28% (9.0 mV) on VSS and 1.23% (8.6 mV) on VDD, as in release 1.0, both worst at the SRAM ``u_history/g_macro[3].u_ram``, with the rails fed over the block's own M9 pins. This is the block's own drop from its pins. The specification allows 2% per rail, and the chip's grid drop to the block's pins adds to the block's own (design review, case R9). The block therefore takes 64% of the budget on VSS and 61% on VDD, which leaves 0.72% (5.0 mV) on VSS and 0.77% (5.4 mV) on VDD for the chip's grid from its supply to the block's M9 pins, which it must reach on the strap pitch and offsets given under Supply.
 
 The SRAM's Liberty view is typical only, so the SRAM power and the drop that rests on it are estimates.
+
+Spare cells
+-----------
+
+Release 1.1 holds 80 clusters of spare gates for later metal-only fixes, 640 gates or 1.0% of the 63,681 placed cells of release 1.0. The clusters stand on a regular grid over the whole standard-cell area: 76 over the full rows south of the SRAM band, on six grid rows down to the south edge, and two in the tapped rows at each end of the band. Each cluster lies in one row and holds these cells, all RVT:
+
+============  =========================  ==============================
+Kind          Cell                       Pins
+============  =========================  ==============================
+``tie_low``   ``TIELOx1_ASAP7_75t_R``    L drives ``spare_CC_low``
+``nand2``     ``NAND2xp5_ASAP7_75t_R``   A, B to Y
+``nor2``      ``NOR2xp67_ASAP7_75t_R``   A, B to Y
+``inv``       ``INVx1_ASAP7_75t_R``      A to Y
+``buf``       ``BUFx2_ASAP7_75t_R``      A to Y
+``aoi22``     ``AOI22xp5_ASAP7_75t_R``   A1, A2, B1, B2 to Y
+``oai22``     ``OAI22xp5_ASAP7_75t_R``   A1, A2, B1, B2 to Y
+``ao22``      ``AO22x1_ASAP7_75t_R``     A1, A2, B1, B2 to Y
+``flop``      ``SDFHx1_ASAP7_75t_R``     CLK, D, SE, SI to QN
+============  =========================  ==============================
+
+Each spare is named ``spare_CC_KIND``, with CC the cluster's number. Every input of a cluster, the flop's clock included, is tied to its tie cell's net ``spare_CC_low``, and every output is open. The library has no 2:1 multiplexer, so an AO22 with the cluster's inverter on the select serves as one. eco/spare_cells.txt lists every spare with its place, as ``eco/spare_table.py`` read them from the DEF of run 22. ``eco/nearest_spare.py X Y [KIND ...]`` names the nearest spare of each kind to a point of the die, in um.
+
+To use spares in a metal-only fix, write a change list in the ECO stage's format that disconnects the spares' inputs from their tie net and connects their pins to the nets of the fix (``disconnect``, ``net`` and ``connect`` lines), and apply it with ``ECO_METAL_ONLY=1``, as ``make eco-metal-trial`` does. In that mode the stage refuses any line that places a cell, lifts no filler, moves no cell and reroutes only the nets whose pins changed. Sign it off with a ``[frozen]`` table whose start is the layout of 1.1 and that keeps ``base_layers``. The trial in runs/metal_trial_1_1.rst wired ``spare_25_buf`` ahead of a scan input that way. Its frozen check found every cell, filler and supply strap of 1.1 in place, and the routing check passed. Every new connection to a cell pin brings a VIA12, whose lower enclosure lies on M1, so a fix of this kind changes M1 by those enclosures as well as the masks from V1 up.
 
 Views
 -----
 
-The views of the routed block are written by ``make views`` into ``build/views``, from the final layout that ``make final`` leaves. Run ``make final`` first, because the target reads that layout and never starts the flow itself. Every view is named after the block (``echo_canceller``), and a timing model also after its mode and corner.
+The views of release 1.1 are written by ``make release-1.1`` into ``build/views_1_1``, from the ECO layout (``make views VIEWS_FROM=build/flow/results/asap7/echo_canceller/eco VIEWS_OUT=build/views_1_1`` alone). ``make views`` with no variables writes those of release 1.0 into ``build/views``, from the final layout that ``make final`` leaves. Neither target starts the flow or the ECO, so build the layout first. The abstract of 1.1 is byte for byte that of 1.0. Every view is named after the block (``echo_canceller``), and a timing model also after its mode and corner.
 
 ===============================  ======================================================================
 File                             Contents and origin
@@ -180,14 +221,23 @@ Each timing model is written by ``write_timing_model`` in a session that loads o
 
 The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. The block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, but not in their clock-to-output arcs. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``.
 
-The models were compared with the block's own timing of a few port paths in each mode, on the same parasitics (runs/views_run19.rst, on run 19). The setup and hold arcs of both modes agree with the block to within about 1 ps at SS and FF, because they already hold the block's derates. OpenSTA applies ``set_timing_derate -cell_delay`` and ``-net_delay`` to delay arcs only, so a top that derates its cells and nets does not derate these check arcs a second time. The clock-to-output arcs do not hold the derates, so on their own they are about 5% looser than the block: at SS a late output arc is 19 to 65 ps short (20 ps on ``out_valid``, 65 ps on ``ahb_rdata[0]``), and at FF an early output arc is about 10 ps late. When you derate every cell and net by 5% at the top, these arcs come back to within 1 ps of the block. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the block's earliest and latest flip-flop clock arrival without derates (198 ps on ``dsp_clk`` at SS and 110 ps at FF), about 10 ps below the derated tree at SS and 6 ps above it at FF. OpenSTA does not use these arcs in your timing, so they matter only if you balance your tree against them. No arc holds the delay of a driver on a clock pin, because the models were written without ``set_driving_cell``. The models also leave out the block's exceptions between ``dsp_clk`` and ``hclk``. Only ``scan_en`` in the shift mode has port paths that cross the clocks, and the block bounds those by one 10 ns period with no hold check. If you time ``scan_en`` against both clocks without declaring them asynchronous, you get an ordinary setup and hold check there, which is tighter than the block.
+The models were compared with the block's own timing of a few port paths in each mode, on the same parasitics (runs/views_run19.rst on run 19, and runs/views_1_1.rst on run 22, whose arcs differ from 1.0's by 2.1 ps at most). The setup and hold arcs of both modes agree with the block to within about 1 ps at SS and FF, because they already hold the block's derates. OpenSTA applies ``set_timing_derate -cell_delay`` and ``-net_delay`` to delay arcs only, so a top that derates its cells and nets does not derate these check arcs a second time. The clock-to-output arcs do not hold the derates, so on their own they are about 5% looser than the block: at SS a late output arc is 19 to 65 ps short (20 ps on ``out_valid``, 65 ps on ``ahb_rdata[0]``), and at FF an early output arc is about 10 ps late. When you derate every cell and net by 5% at the top, these arcs come back to within 1 ps of the block. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the block's earliest and latest flip-flop clock arrival without derates (198 ps on ``dsp_clk`` at SS and 110 ps at FF), about 10 ps below the derated tree at SS and 6 ps above it at FF. OpenSTA does not use these arcs in your timing, so they matter only if you balance your tree against them. No arc holds the delay of a driver on a clock pin, because the models were written without ``set_driving_cell``. The models also leave out the block's exceptions between ``dsp_clk`` and ``hclk``. Only ``scan_en`` in the shift mode has port paths that cross the clocks, and the block bounds those by one 10 ns period with no hold check. If you time ``scan_en`` against both clocks without declaring them asynchronous, you get an ordinary setup and hold check there, which is tighter than the block.
+
+Each session prints the block's worst slack before it writes the model. At TT and FF its setup reads 10 to 13 ps below sign-off's on the path from ``hresetn`` to ``ahb_readyout``, because the router's timer charges the port budgets' reference pin its late less early clock arrival. The models do not depend on it (runs/views_1_1.rst).
 
 ``make views`` ends with ``make views-check``, which loads the three models of each mode in OpenSTA with the kit's libraries, compares their pins and the abstract's with the ports of the netlist, and times a small top in which kit flip-flops on ``dsp_clk`` drive ``rx_valid`` and take ``out_valid``. Every corner must give constrained setup and hold paths into and out of the block, and the clock-to-output at ``out_valid`` must fall from SS to TT to FF. In the shift mode the top also drives ``scan_en``, which must be timed, while the functional models must have no arc on it, because that mode holds it at 0. ``make views-check-rejects`` gives the check the slow functional model under the fast one's name, and a functional model under a shift model's name, and the check must refuse both.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes nothing that the chip's floorplan, grid or clock tree depends on. Sign-off's frozen check on run 22, with release 1.0's routed DEF as its start, found the ports, pin shapes and pin order, the die and core, every placed cell of 1.0 with its master and place, the clock tree (but for the spare flops' tied clock pins) and every wire and via on M8, V8 and M9 unchanged. It counted 1,390 cells added (670 delay cells, 640 spare gates and 80 tie cells), none removed, resized or moved, and 1,518 nets rerouted. The abstract LEF is byte for byte that of 1.0.
+
+Take these views of 1.1 in place of 1.0's: the GDS, the netlist, the SPEF files and the six timing models. Their port arcs differ from 1.0's by 2.1 ps at most, and the constraints are unchanged.
 
 Flow results for the next blocks
 --------------------------------
 
-Four results of this block's flow are meant to be reused by the blocks that follow on ASAP7. Each is rebuilt or checked by make from the repository, and each check has a ``-rejects`` target that runs it on a planted fault.
+Five results of this block's flow are meant to be reused by the blocks that follow on ASAP7. Each is rebuilt or checked by make from the repository, and each check has a ``-rejects`` target that runs it on a planted fault.
 
 =======================  ==================================  =========================================================
 Result                   Where                               How it was made and how it is held
@@ -210,6 +260,14 @@ Stage guard table        flow/stage_guards.txt               Least setup and hol
                                                              global route, set from the losses of runs 18 and 19 to
                                                              sign-off plus 5 ps. ``make stage-guards`` holds a run to
                                                              it (run 19 passed).
+ECO stage                eco/, ``make eco``                  Applies committed change lists (buffers ahead of load
+                                                             pins, new cells, nets and connections) to a routed
+                                                             database as a variant of its own, legalising only new
+                                                             cells and rerouting only changed nets. It repeats
+                                                             byte for byte at 4 and 8 threads (run 22). The hold
+                                                             list is computed by ``make eco-hold-list``, apart from
+                                                             the stage, and ``make eco-spares-check`` holds the
+                                                             committed spare table to the layout.
 =======================  ==================================  =========================================================
 
 The layer RC table replaces the kit's, which on run 18 estimated signal capacitance 15 to 22% above OpenRCX on M2 to M6, 5% above on M7 and 15% above at placement. Its rows are fitted on signal nets grouped by the layer that carries most of their length. Clock nets, which keep double spacing on M5 to M7, are reported by the check and not judged (run 19: 7.7% above OpenRCX at global route). Resistance is fitted too and reported, not judged. The table's via resistance is about a tenth of the kit's, because the extraction that it was fitted to gave the cut layers no resistance of their own (the technology LEF has none). The extraction now gives them the kit's values, as sign-off's does, so a refit would raise the vias' rows. A block with another layer use or density should run ``make layer-rc-check`` on its own first routed run before it relies on the table, and refit with ``make layer-rc-fit`` if a layer lies outside 5%.

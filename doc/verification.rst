@@ -298,7 +298,7 @@ File                                        Contents
 Scan shift simulation
 ---------------------
 
-The scan shift simulation runs the routed netlist in Verilator with the kit's cell models. The kit gives models for the regular threshold cells only, so the script writes copies for the low and super-low threshold cells into its output folder. With ``scan_en`` at 1 and both clocks at 10 ns, as in the shift mode, every chain is shifted for four times its length: a random pattern, alternating bits, a walking one and a walking zero, each one chain length long, with a different random pattern on each chain. Each bit must arrive at its own ``scan_out`` exactly one chain length later, inverted once per flop, because ASAP7's scan flop has only the QN output. The chain lengths and clocks are taken from the flow's scan chain report. The script also checks that the netlist has no flip-flop or latch other than a scan flop and that the chains hold every scan flop.
+The scan shift simulation runs the routed netlist in Verilator with the kit's cell models. The kit gives models for the regular threshold cells only, so the script writes copies for the low and super-low threshold cells into its output folder. With ``scan_en`` at 1 and both clocks at 10 ns, as in the shift mode, every chain is shifted for four times its length: a random pattern, alternating bits, a walking one and a walking zero, each one chain length long, with a different random pattern on each chain. Each bit must arrive at its own ``scan_out`` exactly one chain length later, inverted once per flop, because ASAP7's scan flop has only the QN output. The chain lengths and clocks are taken from the flow's scan chain report. The script also checks that the netlist has no flip-flop or latch other than a scan flop and that the chains hold every scan flop but the spares. The spare flops of release 1.1 (instances ``spare_*``) have their clock and inputs tied low and stand on no chain, so the script counts them apart and leaves them out.
 
 Run it from the project root after the layout flow:
 
@@ -326,7 +326,7 @@ Chains                                Clock    Length  Bits checked  Output
 15                                    hclk     428     1,284         as shifted
 ====================================  =======  ======  ============  ==========
 
-Every chain passed. The run took 166 s, almost all of it in building the netlist. The netlist copy with swapped links (``make scan-shift-rejects`` on run 19's netlist) failed on chains 2 and 3 alone, where no length and polarity reproduce the output, and the script ended with ``SCAN FAIL`` and exit code 1.
+Every chain passed. The run took 166 s, almost all of it in building the netlist. On the routed netlist of release 1.1 (run 22), whose links hold 670 delay cells and which has 80 spare flops off the chains, every chain passed in the same way, in 195 s. The netlist copy with swapped links (``make scan-shift-rejects`` on run 19's netlist) failed on chains 2 and 3 alone, where no length and polarity reproduce the output, and the script ended with ``SCAN FAIL`` and exit code 1.
 
 The kit's scan flop model races in this simulation. The clock tree has no delay, so a flop whose clock leaf is evaluated later in the same time step takes the new value of the flop before it, and a chain then behaves as about half its length. The script therefore replaces the four scan flop models with ones that update by nonblocking assignment, as the flow's own flop models for Verilator do. The ICG cells and all combinational cells keep the kit's models.
 

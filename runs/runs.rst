@@ -33,6 +33,7 @@ run19   final   +3.1      0       +22.8      +5.2       0         0    26,874   
 run19f  final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     run 19's final report on OpenRCX
 run20   final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     release 1.0, run 19 rebuilt; SIGNOFF PASS
 run21   final   +11.3     0       +21.6      +6.9       0         0    26,874      66,265     run 19 routed with router seed 3
+run22   eco     +10.7     0       +29.5      +13.0      \-        0    26,874      67,655     ECO of 1.0: 670 delay cells, 80 spare clusters
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -48,3 +49,7 @@ The records:
 * mutants_run19.rst: the survivors of the mutant check in three draws, the directed checks and the proofs that answer them.
 * release_1_0.rst, signoff_release_excerpt.txt and timing_release_excerpt.txt: run 20, the release run from a clean checkout, with the whole sign-off run at the release bars.
 * route_seed_run21.rst: run 19's global routes routed again with another router seed, against the stage guards and sign-off's slack.
+* eco_hold_endpoints.rst: the hold endpoints of release 1.0 below +12 ps, by class, and the fix chosen for each.
+* eco_1_1.rst, eco_added_cells.png and layout_1_1.png: run 22, the ECO of release 1.1 on the routed layout of 1.0, with its whole sign-off run.
+* views_1_1.rst: the timing views of run 22, their check, their arcs against 1.0, and the cause of the views sessions' lower setup at TT and FF.
+* metal_trial_1_1.rst: a spare wired in by metal alone on a scratch copy of run 22, with sign-off's frozen and routing checks.

@@ -16,5 +16,3 @@ gds = "$layout/6_final.gds"
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic", "base_layers"]
 layers = ["M8", "V8", "M9"]
-except = ["spare_*"]
-reason = "the spare gates, their scan flops and tie cells are added for later metal-only fixes, with every input tied low and every output open"
