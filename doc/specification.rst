@@ -271,7 +271,7 @@ In the functional mode ``scan_en`` is 0. In the shift mode both clocks run at 10
 Floorplan and size
 ------------------
 
-The block is implemented flat. The first synthesis at T = 3 gave 75,839 cells, far above the plan's 50,000 placed instances, and T = 2 came nearest, so the block has two taps per group. Its netlist has 61,673 cells (8,389 flip-flops) as the flow's synthesis counts them, and 61,665 as the sign-off run on layout run 19 counts them. The routed block had 66,749 instances without fill in layout run 8 and 66,265 in layout run 19, so the planned size of about 50,000 placed instances is corrected to about 67,000. No function was cut to approach the plan. The record of the first synthesis in runs/ gives the cells of every unit.
+The block is implemented flat. The first synthesis at T = 3 gave 75,839 cells, far above the plan's 50,000 placed instances, and T = 2 came nearest, so the block has two taps per group. Its netlist has 61,673 cells (8,389 flip-flops) as the flow's synthesis counts them, and 61,665 as the sign-off run on layout run 19 counts them. The routed block had 66,749 instances without fill in layout run 8 and 66,265 in layout run 19, so the planned size of about 50,000 placed instances is corrected to about 67,000. The ECO of release 1.1 (layout run 22) added 670 delay cells and 720 spare and tie cells, for 67,655 instances without fill. No function was cut to approach the plan. The record of the first synthesis in runs/ gives the cells of every unit.
 
 The outline follows from the synthesized area at 52% starting utilization and a 1.6:1 aspect ratio:
 
