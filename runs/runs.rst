@@ -34,6 +34,7 @@ run19f  final   +11.0     0       +21.6      +6.9       0         0    26,874   
 run20   final   +11.0     0       +21.6      +6.9       0         0    26,874      66,265     release 1.0, run 19 rebuilt; SIGNOFF PASS
 run21   final   +11.3     0       +21.6      +6.9       0         0    26,874      66,265     run 19 routed with router seed 3
 run22   eco     +10.7     0       +29.5      +13.0      \-        0    26,874      67,655     ECO of 1.0: 670 delay cells, 80 spare clusters
+run23   eco     +10.7     0       +29.5      +13.0      \-        0    26,874      67,655     release 1.1, run 22 rebuilt; SIGNOFF PASS
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -53,3 +54,4 @@ The records:
 * eco_1_1.rst, eco_added_cells.png and layout_1_1.png: run 22, the ECO of release 1.1 on the routed layout of 1.0, with its whole sign-off run.
 * views_1_1.rst: the timing views of run 22, their check, their arcs against 1.0, and the cause of the views sessions' lower setup at TT and FF.
 * metal_trial_1_1.rst: a spare wired in by metal alone on a scratch copy of run 22, with sign-off's frozen and routing checks.
+* release_1_1.rst, signoff_release_1_1_excerpt.txt and timing_release_1_1_excerpt.txt: run 23, the release run of 1.1 from a clean checkout, with the whole sign-off run of the ECO layout at the release bars.
