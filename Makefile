@@ -709,7 +709,8 @@ $(ECO_OUT)/eco.done: $(STAMPS)/eco.sha256
 	@grep '^eco: ' $(ECO_OUT)/apply.log
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(MAKE) --no-print-directory check-cells CELLS_DB=$(ECO_RESULTS)/6_final.odb
-	python3 eco/spare_table.py $(ECO_RESULTS)/6_final.def --out $(ECO_OUT)/spare_cells.txt
+	python3 eco/spare_table.py $(ECO_RESULTS)/6_final.def --output $(ECO_OUT)/spare_cells.txt
+	$(eco_pictures)
 	@touch $@
 	@echo "$$(date -u +%FT%TZ) eco: $$(tr '\n' ' ' < $(ECO_REPORTS)/6_final_summary.txt)" >> $(STATUS)
 
@@ -787,16 +788,21 @@ release-1.1: $(ECO_OUT)/eco.done
 	@echo "$$(date -u +%FT%TZ) release 1.1: sign-off, own checks and views passed" >> $(STATUS)
 	@echo "release 1.1: sign-off with the release bars, 7 own checks and the views passed"
 
-# Pictures of the ECO layout: the routed block, and the added cells over the die
+# Pictures of the ECO layout, which the stage also draws: the routed block, and the added cells over the
+# die
 .PHONY: eco-pictures
 
 ECO_PICTURE_RUN = PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
                   PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_WIDTH=420 $(PICTURE_RUN)
 
+define eco_pictures
+PICTURE_FILE=$(ECO_OUT)/layout.png $(ECO_PICTURE_RUN) flow/scripts/picture.tcl > $(ECO_OUT)/picture.log 2>&1 \
+    || { tail -5 $(ECO_OUT)/picture.log; exit 1; }
+PICTURE_FILE=$(ECO_OUT)/added_cells.png $(ECO_PICTURE_RUN) eco/added_cells.tcl > $(ECO_OUT)/added_cells.log 2>&1 \
+    || { tail -5 $(ECO_OUT)/added_cells.log; exit 1; }
+@grep '^added_cells: [0-9]' $(ECO_OUT)/added_cells.log
+@echo "eco pictures: $(ECO_OUT)/layout.png, $$(stat -c %s $(ECO_OUT)/layout.png) bytes"
+endef
+
 eco-pictures: $(ECO_OUT)/eco.done
-	PICTURE_FILE=$(ECO_OUT)/layout.png $(ECO_PICTURE_RUN) flow/scripts/picture.tcl > $(ECO_OUT)/picture.log 2>&1 \
-	    || { tail -5 $(ECO_OUT)/picture.log; exit 1; }
-	PICTURE_FILE=$(ECO_OUT)/added_cells.png $(ECO_PICTURE_RUN) eco/added_cells.tcl > $(ECO_OUT)/added_cells.log 2>&1 \
-	    || { tail -5 $(ECO_OUT)/added_cells.log; exit 1; }
-	@grep '^added_cells: ' $(ECO_OUT)/added_cells.log
-	@echo "eco-pictures: $(ECO_OUT)/layout.png, $$(stat -c %s $(ECO_OUT)/layout.png) bytes"
+	$(eco_pictures)
