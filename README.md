@@ -34,7 +34,7 @@ The figures come from the release run of 1.1 (run 23): `make release-1.1` from a
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, release 1.0, and release 1.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). It no longer runs the stock static drop analysis, which read 5.5% on VDD from default activity and a feed at every strap end, against sign-off's 1.23% on the workload with the block's M9 pins as sources. The drop is judged by sign-off's ir check alone. The mutant survivors of three draws are caught by directed checks or shown equal in function, the DRC deck ran on six further draws of the windows of 1.0, and the views hold a timing model for each mode and corner. The 10 to 13 ps by which the views sessions' setup at TT and FF read below sign-off's is traced to the router's timer, which charges the port budgets' reference pin its late less early clock arrival, and it reaches no arc of the models (runs/views_1_1.rst). CI (`bash .ci/run`, with an empty HOME) passed all five steps in CI_TIME on a clean clone of commit CI_COMMIT.
+Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, release 1.0, and release 1.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). It no longer runs the stock static drop analysis, which read 5.5% on VDD from default activity and a feed at every strap end, against sign-off's 1.23% on the workload with the block's M9 pins as sources. The drop is judged by sign-off's ir check alone. The mutant survivors of three draws are caught by directed checks or shown equal in function, the DRC deck ran on six further draws of the windows of 1.0, and the views hold a timing model for each mode and corner. The 10 to 13 ps by which the views sessions' setup at TT and FF read below sign-off's is traced to the router's timer, which charges the port budgets' reference pin its late less early clock arrival, and it reaches no arc of the models (runs/views_1_1.rst). CI (`bash .ci/run`, with an empty HOME) passed all five steps in 14 minutes 27 seconds on a clean clone of commit 39df4e3.
 
 Open:
 
