@@ -261,7 +261,8 @@ Stage guard table        flow/stage_guards.txt               Least setup and hol
                                                              sign-off plus 5 ps. ``make stage-guards`` holds a run to
                                                              it (run 19 passed).
 ECO stage                eco/, ``make eco``                  Applies committed change lists (buffers ahead of load
-                                                             pins, new cells, nets and connections) to a routed
+                                                             pins, new cells, nets, connections and nets to
+                                                             reroute) to a routed
                                                              database as a variant of its own, legalising only new
                                                              cells and rerouting only changed nets. It repeats
                                                              byte for byte at 4 and 8 threads (run 22). The hold

@@ -67,6 +67,7 @@ set count(net) 0
 set count(connect) 0
 set count(disconnect) 0
 set count(buffer) 0
+set count(reroute) 0
 foreach path $::env(ECO_CHANGES) {
     set channel [open $path]
     set number 0
@@ -134,6 +135,9 @@ foreach path $::env(ECO_CHANGES) {
                     }
                 }
             }
+            reroute {
+                lappend touched [find_net [lindex $rest 0]]
+            }
             default {
                 error "eco: $path:$number, unknown command [lindex $words 0]"
             }
@@ -144,7 +148,7 @@ foreach path $::env(ECO_CHANGES) {
     puts "eco: [file tail $path] applied"
 }
 puts "eco: $count(buffer) buffers, $count(cell) cells, $count(net) nets, $count(connect) connections,\
-      $count(disconnect) disconnections"
+      $count(disconnect) disconnections, $count(reroute) nets to reroute"
 
 # Legalise the new cells alone, every other cell held where it is
 if {[llength $added] > 0} {

@@ -6,7 +6,7 @@ Release 1.1 is release 1.0 with 670 delay cells ahead of scan inputs and 80 clus
 How the stage works
 -------------------
 
-The stage starts from ``6_final.odb`` of the base flow and writes its results as the flow variant ``eco``, in build/flow/results/asap7/echo_canceller/eco. ``eco/apply_changes.tcl`` reads the change lists in eco/changes in order (``hold.txt``, then ``spares.txt``). Each line inserts a buffer ahead of given load pins, places a cell near a point, creates a net or connects or disconnects a pin. The script then takes these steps:
+The stage starts from ``6_final.odb`` of the base flow and writes its results as the flow variant ``eco``, in build/flow/results/asap7/echo_canceller/eco. ``eco/apply_changes.tcl`` reads the change lists in eco/changes in order (``hold.txt``, then ``spares.txt``). Each line inserts a buffer ahead of given load pins, places a cell near a point, creates a net, connects or disconnects a pin, or names a net to reroute. The script then takes these steps:
 
 #. Record every filler and decap cell with its place, then lift them all.
 #. Open an incremental global route and apply the lists.
