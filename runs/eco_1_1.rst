@@ -37,24 +37,24 @@ The delay cells follow the scan links, so they gather where the stitched chains 
 Results
 -------
 
-=======================================  ============  ===============
-Figure                                   Release 1.0   Run 22 (ECO)
-=======================================  ============  ===============
-Setup, functional, SS                    +11.1 ps      +10.8 ps
-Hold, SS (both modes)                    +21.6 ps      +29.4 ps
-Hold, TT (both modes)                    +13.3 ps      +19.6 ps
-Hold, FF (both modes)                    +6.9 ps       +12.9 ps
-Setup, shift, SS                         +3.66 ns      +3.66 ns
-Placed cells                             63,681        65,071
-Cell area                                8,449 um2     8,566 um2
+=======================================  =============  =================
+Figure                                   Release 1.0    Run 22 (ECO)
+=======================================  =============  =================
+Setup, functional, SS                    +11.1 ps       +10.8 ps
+Hold, SS (both modes)                    +21.6 ps       +29.4 ps
+Hold, TT (both modes)                    +13.3 ps       +19.6 ps
+Hold, FF (both modes)                    +6.9 ps        +12.9 ps
+Setup, shift, SS                         +3.66 ns       +3.66 ns
+Placed cells                             63,681         65,071
+Cell area                                8,449 um2      8,566 um2
 Static drop, VSS / VDD                   1.28% / 1.23%  1.28% / 1.23%
-Power on the workload, TT                77.1 mW       77.2 mW
-SLVT share (project script)              16.1%         15.8%
-Cells added / removed / resized / moved  \-            1,390 / 0 / 0 / 0
-Nets rerouted (frozen check)             \-            1,518
-=======================================  ============  ===============
+Power on the workload, TT                77.1 mW        77.2 mW
+SLVT share (project script)              16.1%          15.8%
+Cells added / removed / resized / moved  \-             1,390 / 0 / 0 / 0
+Nets rerouted (frozen check)             \-             1,518
+=======================================  =============  =================
 
-Every figure is from the whole sign-off run, which passed::
+Every figure but the SLVT share comes from the whole sign-off run, which passed::
 
     PASS  frozen       8 of 8 items passed, 372 s
     PASS  slack        36 of 36 items passed, 291 s
