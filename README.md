@@ -68,7 +68,7 @@ Release 1.1 is the ECO layout of the release run of 1.1 (run 23), built from the
 Release 1.0 is the layout of the release run of 1.0 (run 20), built from the inputs of commit ecaaa08 and recorded in runs/release_1_0.rst. Its figures were setup +11.1 ps at SS and hold +21.6 / +13.3 / +6.9 ps at SS, TT and FF.
 
 * Signed off: the whole sign-off run of `signoff/echo_canceller.toml` with the release bars (`SIGNOFF PASS`, 29 checks), then six own scripts, then the views and their check in both modes.
-* Rebuild: check out commit ecaaa08, make `build/` an empty folder, and run `make release THREADS=8`. From a later commit, `make final THREADS=8` still builds the same layout of 1.0 (the DEF and netlist byte for byte, as the release run of 1.1 showed), and `make views` writes its views. Its sign-off configuration now takes the settings that it shares with 1.1 from signoff/echo_canceller.common.toml. `make release` runs it again, which was not repeated after that split, though CI's early sign-off and its bench, mutant and coverage checks ran on it.
+* Rebuild: check out commit ecaaa08, make `build/` an empty folder, and run `make release THREADS=8`. From a later commit, `make final THREADS=8` still builds the same layout of 1.0 (the DEF and netlist byte for byte, as the release run of 1.1 showed), and `make views` writes its views. Its sign-off configuration now takes the settings that it shares with 1.1 from signoff/echo_canceller.common.toml. After that split, the whole run of it with the release bars on the layout of 1.0 passed again (`SIGNOFF PASS`, 29 checks, record 20 of 20), as `make release` runs it.
 
 ## Using the repository
 
