@@ -34,7 +34,7 @@ The figures come from the release run of 1.1 (run 23): `make release-1.1` from a
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, release 1.0, and release 1.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). It no longer runs the stock static drop analysis, which read 5.5% on VDD from default activity and a feed at every strap end, against sign-off's 1.23% on the workload with the block's M9 pins as sources. The drop is judged by sign-off's ir check alone. The mutant survivors of three draws are caught by directed checks or shown equal in function, the DRC deck ran on six further draws of the windows of 1.0, and the views hold a timing model for each mode and corner. The 10 to 13 ps by which the views sessions' setup at TT and FF read below sign-off's is traced to the router's timer, which charges the port budgets' reference pin its late less early clock arrival, and it reaches no arc of the models (runs/views_1_1.rst). CI (`bash .ci/run`, with an empty HOME) passed all five steps in 14 minutes 27 seconds on a clean clone of commit 39df4e3.
+Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs, the flow from RTL to GDS with timing met at SS, TT and FF in both modes, release 1.0, and release 1.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). It no longer runs the stock static drop analysis, which read 5.5% on VDD from default activity and a feed at every strap end, against sign-off's 1.23% on the workload with the block's M9 pins as sources. The drop is judged by sign-off's ir check alone. The mutant survivors of three draws are caught by directed checks or shown equal in function, the DRC deck ran on six further draws of the windows of 1.0, and the views hold a timing model for each mode and corner. The 10 to 13 ps by which the views sessions' setup at TT and FF read below sign-off's is traced to the router's timer, which charges the port budgets' reference pin its late less early clock arrival, and it reaches no arc of the models (runs/views_1_1.rst). CI (`bash .ci/run`, with an empty HOME) passed all five steps in 14 minutes 47 seconds on a clean clone of commit e8804f4.
 
 Open:
 
@@ -61,7 +61,7 @@ Release 1.1 is the ECO layout of the release run of 1.1 (run 23), built from the
 * Frozen figures: 1,390 cells added, 0 removed, 0 resized, 0 moved, 1,518 nets rerouted. Ports, pin shapes and order, die and core, clock tree, placement, logic and every shape on M8, V8 and M9 are as in 1.0, so the chip's floorplan, straps and clock tree need no change (doc/integration.rst, Changes in release 1.1).
 * Signed off: the whole sign-off run of `signoff/echo_canceller_eco.toml` with the release bars, whose own goals ask hold of at least +12 ps and functional setup at SS of at least +10 ps. Then the approved-cell, SLVT-share, scan shift, four-state, layer RC, stage guard and spare table scripts, then the views and their check in both modes. A metal-only trial on a scratch copy wired one spare in with no cell placed, and sign-off's frozen and routing checks passed on it (runs/metal_trial_1_1.rst).
 * Not run in the release run: the `-rejects` targets, the metal-only trial, the views' arc comparison (run on run 22, whose layout is the same), further DRC and mutant draws, flat timing of the block in the chip, and any SRAM view beyond the typical one.
-* Rebuild: check out commit 46ad3f7 or any later commit, make `build/` an empty folder, and run `make release-1.1 THREADS=8`. The ECO stage gives the same databases at 4 and 8 threads.
+* Rebuild: check out commit 46ad3f7 or any later commit, make `build/` an empty folder, and run `make release-1.1 THREADS=8`. The ECO stage gives the same databases at 4 and 8 threads. Later commits let a change list name a net to reroute and have the stage draw its pictures, and the stage still writes the layout of 1.1 byte for byte.
 
 ## Release 1.0
 
