@@ -8,7 +8,21 @@ KIT := $(FLOW_HOME)/platforms/asap7
 PLATFORM_OUT := build/platform
 FLOW_OUT := build/flow
 STAMPS := $(FLOW_OUT)/stamps
-STATUS := $(FLOW_OUT)/STATUS.txt
+
+# Layout variant: base builds releases 1.0 and 1.1, compact the derivative of release 2.0 with the
+# settings of flow/compact.mk. Synthesis is shared; each variant's stages have their own results.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+VARIANT_OUT := $(FLOW_OUT)
+FLOW_CONFIG := flow/config.mk
+FLOW_CONFIGS := flow/config.mk
+else
+VARIANT_OUT := $(FLOW_OUT)/$(VARIANT)
+FLOW_CONFIG := flow/$(VARIANT).mk
+FLOW_CONFIGS := flow/config.mk flow/$(VARIANT).mk
+endif
+STAGE_STAMPS := $(VARIANT_OUT)/stamps
+STATUS := $(VARIANT_OUT)/STATUS.txt
 
 .PHONY: all help platform synth floorplan place cts grt route final picture signoff release ci-flow orfs \
         check-cell-list check-cell-list-rejects check-floorplan check-floorplan-rejects \
@@ -42,6 +56,10 @@ help:
 FORCE:
 $(STAMPS)/%.sha256: FORCE
 	@flow/stamp.sh $@ $(STAMP_INPUTS_$*)
+ifneq ($(VARIANT),base)
+$(STAGE_STAMPS)/%.sha256: FORCE
+	@flow/stamp.sh $@ $(STAMP_INPUTS_$*)
+endif
 
 # ---------------------------------------------------------------------------------------------------
 # Technology set-up
@@ -55,6 +73,23 @@ platform: $(PLATFORM_MK)
 $(PLATFORM_MK): $(STAMPS)/platform.sha256
 	tclsh scripts/platform/make_platform.tcl $(KIT) $(PLATFORM_OUT) $(LAYER_RC)
 	@echo "$$(date -u +%FT%TZ) platform: set-up written to $(PLATFORM_OUT)" >> $(STATUS)
+
+# A variant's layout flow may take a layer RC table of its own, and with it a set-up of its own
+ifeq ($(VARIANT),base)
+FLOW_LAYER_RC := $(LAYER_RC)
+FLOW_PLATFORM_STAMP := $(STAMPS)/platform.sha256
+FLOW_PLATFORM_MK := $(PLATFORM_MK)
+else
+FLOW_LAYER_RC := flow/layer_rc_$(VARIANT).tcl
+FLOW_PLATFORM_OUT := $(PLATFORM_OUT)_$(VARIANT)
+FLOW_PLATFORM_STAMP := $(STAGE_STAMPS)/flow_platform.sha256
+FLOW_PLATFORM_MK := $(FLOW_PLATFORM_OUT)/platform.mk
+STAMP_INPUTS_flow_platform := scripts/platform/make_platform.tcl $(KIT)/config.mk $(FLOW_LAYER_RC)
+
+$(FLOW_PLATFORM_MK): $(FLOW_PLATFORM_STAMP)
+	tclsh scripts/platform/make_platform.tcl $(KIT) $(FLOW_PLATFORM_OUT) $(FLOW_LAYER_RC)
+	@echo "$$(date -u +%FT%TZ) platform: set-up of the $(VARIANT) layout written to $(FLOW_PLATFORM_OUT)" >> $(STATUS)
+endif
 
 FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
               check-cell-list flow-gate flow-gate-rejects check-floorplan check-floorplan-rejects \
@@ -99,12 +134,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256 $(PLATFORM_MK)
 # ---------------------------------------------------------------------------------------------------
 # Layout flow
 
-FLOW_CONFIG := flow/config.mk
 ORFS_WORK := $(abspath $(FLOW_OUT))
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
-ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/$(VARIANT)
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/$(VARIANT)
+BASE_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
-       WORK_HOME=$(ORFS_WORK) $(FLOW_TOOL_VARS) \
+       WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) $(FLOW_TOOL_VARS) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
@@ -120,46 +155,46 @@ forced = $(if $(filter $(FROM),$(1)),FORCE)
 
 # Each stage hashes the results of the stage before it, so that a stage restarted with FROM= passes a
 # changed database on and an unchanged one does not
-STAMP_INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_CONFIG) flow/constraints/flow.sdc flow/constraints/func.sdc \
+STAMP_INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_CONFIGS) flow/constraints/flow.sdc flow/constraints/func.sdc \
                           flow/scripts/floorplan_size.tcl flow/scripts/floorplan_post.tcl \
                           flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
                           flow/scripts/floorplan_plan.tcl flow/scripts/pins.tcl flow/scripts/scan_swap.tcl \
                           flow/scripts/supply_connect.tcl \
-                          $(STAMPS)/platform.sha256
-STAMP_INPUTS_place := $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(LAYER_RC) flow/scripts/scan_stitch.tcl \
+                          $(FLOW_PLATFORM_STAMP)
+STAMP_INPUTS_place := $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIGS) $(FLOW_LAYER_RC) flow/scripts/scan_stitch.tcl \
                       flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl \
                       flow/scripts/global_place_post.tcl flow/scripts/resize_post.tcl flow/scripts/detail_place_post.tcl \
                       flow/scripts/rc_estimates.tcl
-STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIG) $(LAYER_RC) tools/pnr_hooks.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIGS) $(FLOW_LAYER_RC) tools/pnr_hooks.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/global_route_pre.tcl flow/scripts/floorplan_plan.tcl \
                     flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl
-STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(LAYER_RC) tools/pnr_hooks.tcl flow/scripts/global_route_pre.tcl flow/scripts/rc_estimates.tcl \
+STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIGS) $(FLOW_LAYER_RC) tools/pnr_hooks.tcl flow/scripts/global_route_pre.tcl flow/scripts/rc_estimates.tcl \
                     flow/scripts/global_route_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/supply_connect.tcl
-STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) tools/pnr_hooks.tcl flow/scripts/detail_route_pre.tcl \
+STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIGS) tools/pnr_hooks.tcl flow/scripts/detail_route_pre.tcl \
                       flow/scripts/detail_route_post.tcl flow/scripts/supply_connect.tcl
-STAMP_INPUTS_final := $(ORFS_RESULTS)/5_route.odb $(FLOW_CONFIG) flow/scripts/final_report_pre.tcl \
+STAMP_INPUTS_final := $(ORFS_RESULTS)/5_route.odb $(FLOW_CONFIGS) flow/scripts/final_report_pre.tcl \
                       flow/scripts/final_report_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
                       flow/scripts/clock_arrivals.tcl flow/scripts/rc_extract.tcl flow/constraints/func.sdc
 
-floorplan: $(FLOW_OUT)/floorplan.done
-place: $(FLOW_OUT)/place.done
-cts: $(FLOW_OUT)/cts.done
-grt: $(FLOW_OUT)/grt.done
-route: $(FLOW_OUT)/route.done
-final: $(FLOW_OUT)/final.done
+floorplan: $(VARIANT_OUT)/floorplan.done
+place: $(VARIANT_OUT)/place.done
+cts: $(VARIANT_OUT)/cts.done
+grt: $(VARIANT_OUT)/grt.done
+route: $(VARIANT_OUT)/route.done
+final: $(VARIANT_OUT)/final.done
 
 $(STAMPS)/synth.sha256: $(PLATFORM_MK)
-$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST)
-$(STAMPS)/place.sha256: $(FLOW_OUT)/floorplan.done
-$(STAMPS)/cts.sha256: $(FLOW_OUT)/place.done
-$(STAMPS)/grt.sha256: $(FLOW_OUT)/cts.done
-$(STAMPS)/route.sha256: $(FLOW_OUT)/grt.done
-$(STAMPS)/final.sha256: $(FLOW_OUT)/route.done
+$(STAGE_STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) $(FLOW_PLATFORM_MK)
+$(STAGE_STAMPS)/place.sha256: $(VARIANT_OUT)/floorplan.done
+$(STAGE_STAMPS)/cts.sha256: $(VARIANT_OUT)/place.done
+$(STAGE_STAMPS)/grt.sha256: $(VARIANT_OUT)/cts.done
+$(STAGE_STAMPS)/route.sha256: $(VARIANT_OUT)/grt.done
+$(STAGE_STAMPS)/final.sha256: $(VARIANT_OUT)/route.done
 
 # Hand the netlist to the layout flow with a constraints file that sources the committed one, so that
 # the flow's SDC keeps its own folder and its port budgets
-$(FLOW_OUT)/floorplan.done: $(STAMPS)/floorplan.sha256 $(call forced,$(FLOORPLAN_STEPS))
+$(VARIANT_OUT)/floorplan.done: $(STAGE_STAMPS)/floorplan.sha256 $(call forced,$(FLOORPLAN_STEPS))
 	@mkdir -p $(ORFS_RESULTS)
 	$(if $(filter $(FROM),$(FLOORPLAN_STEPS)),,cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v)
 	$(if $(filter $(FROM),$(FLOORPLAN_STEPS)),,echo "source $(abspath $(SYNTH_SDC))" > $(ORFS_RESULTS)/1_2_yosys.sdc)
@@ -168,46 +203,46 @@ $(FLOW_OUT)/floorplan.done: $(STAMPS)/floorplan.sha256 $(call forced,$(FLOORPLAN
 	@touch $@
 	@echo "$$(date -u +%FT%TZ) floorplan: $(ORFS_RESULTS)/2_floorplan.odb" >> $(STATUS)
 
-$(FLOW_OUT)/place.done: $(STAMPS)/place.sha256 $(call forced,$(PLACE_STEPS))
+$(VARIANT_OUT)/place.done: $(STAGE_STAMPS)/place.sha256 $(call forced,$(PLACE_STEPS))
 	$(ORFS) $(addprefix do-,$(call steps_from,$(PLACE_STEPS)))
-	@touch $(FLOW_OUT)/global_place.done $@
+	@touch $(VARIANT_OUT)/global_place.done $@
 	@echo "$$(date -u +%FT%TZ) place: $$(tr '\n' ' ' < $(ORFS_REPORTS)/3_place_summary.txt)" >> $(STATUS)
 
-$(FLOW_OUT)/cts.done: $(STAMPS)/cts.sha256 $(call forced,$(CTS_STEPS))
+$(VARIANT_OUT)/cts.done: $(STAGE_STAMPS)/cts.sha256 $(call forced,$(CTS_STEPS))
 	$(ORFS) $(addprefix do-,$(call steps_from,$(CTS_STEPS)))
 	@touch $@
 	@echo "$$(date -u +%FT%TZ) cts: $$(tr '\n' ' ' < $(ORFS_REPORTS)/4_cts_summary.txt)" >> $(STATUS)
 
-$(FLOW_OUT)/grt.done: $(STAMPS)/grt.sha256 $(call forced,$(GRT_STEPS))
+$(VARIANT_OUT)/grt.done: $(STAGE_STAMPS)/grt.sha256 $(call forced,$(GRT_STEPS))
 	$(ORFS) $(addprefix do-,$(GRT_STEPS))
 	@touch $@
 	@echo "$$(date -u +%FT%TZ) grt: $$(tr '\n' ' ' < $(ORFS_REPORTS)/5_1_grt_summary.txt)" >> $(STATUS)
 
-$(FLOW_OUT)/route.done: $(STAMPS)/route.sha256 $(call forced,$(ROUTE_STEPS))
+$(VARIANT_OUT)/route.done: $(STAGE_STAMPS)/route.sha256 $(call forced,$(ROUTE_STEPS))
 	$(ORFS) $(addprefix do-,$(call steps_from,$(ROUTE_STEPS)))
 	@touch $@
 	@echo "$$(date -u +%FT%TZ) route: $$(tr '\n' ' ' < $(ORFS_REPORTS)/5_2_route_summary.txt)" >> $(STATUS)
 
 # The final report writes the DEF from the routed database before it extracts, and KLayout then merges
 # the cells' layouts into the GDS
-$(FLOW_OUT)/final.done: $(STAMPS)/final.sha256 $(call forced,$(FINAL_STEPS))
+$(VARIANT_OUT)/final.done: $(STAGE_STAMPS)/final.sha256 $(call forced,$(FINAL_STEPS))
 	$(ORFS) $(addprefix do-,$(call steps_from,$(FINAL_STEPS)))
 	$(MAKE) --no-print-directory check-cells CELLS_DB=$(ORFS_RESULTS)/6_final.odb
 	@touch $@
 	@echo "$$(date -u +%FT%TZ) final: $$(tr '\n' ' ' < $(ORFS_REPORTS)/6_final_summary.txt)" >> $(STATUS)
 
 # Layout picture, drawn from the final DEF by OpenROAD without a window
-PICTURE := $(FLOW_OUT)/layout.png
+PICTURE := $(VARIANT_OUT)/layout.png
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 STAMP_INPUTS_picture := $(ORFS_RESULTS)/6_final.def flow/scripts/picture.tcl
-$(STAMPS)/picture.sha256: $(FLOW_OUT)/final.done
+$(STAGE_STAMPS)/picture.sha256: $(VARIANT_OUT)/final.done
 
 picture: $(PICTURE)
 
-$(PICTURE): $(STAMPS)/picture.sha256
+$(PICTURE): $(STAGE_STAMPS)/picture.sha256
 	PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)" \
 	PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_WIDTH=$(or $(PICTURE_WIDTH),420) PICTURE_FILE=$@ \
-	$(PICTURE_RUN) flow/scripts/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -5 $(FLOW_OUT)/picture.log; exit 1; }
+	$(PICTURE_RUN) flow/scripts/picture.tcl > $(VARIANT_OUT)/picture.log 2>&1 || { tail -5 $(VARIANT_OUT)/picture.log; exit 1; }
 	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; \
 	if [ $$size -ge 300000 ]; then echo "picture: over 300 KB, draw it narrower"; rm -f $@; exit 1; fi
 
@@ -215,7 +250,7 @@ $(PICTURE): $(STAMPS)/picture.sha256
 # checks on it. Release 1.0's own checks are listed in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= check-cells check-vt-share scan-shift fourstate layer-rc-check stage-guards
 
-signoff: $(FLOW_OUT)/final.done
+signoff: $(VARIANT_OUT)/final.done
 	$(MAKE) --no-print-directory eco
 	@echo "$$(date -u +%FT%TZ) signoff: whole run of the ECO layout started" >> $(STATUS)
 	signoff run signoff/$(TOP)_eco.toml
@@ -226,7 +261,7 @@ signoff: $(FLOW_OUT)/final.done
 RELEASE_CORES ?= 14
 RELEASE_OUT := build/signoff/release
 
-release: $(FLOW_OUT)/final.done
+release: $(VARIANT_OUT)/final.done
 	@echo "$$(date -u +%FT%TZ) release: whole run with the release bars started" >> $(STATUS)
 	signoff run signoff/$(TOP).toml --release -j $(RELEASE_CORES) --out $(RELEASE_OUT)
 	@for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
@@ -260,7 +295,7 @@ orfs:
 GATE_DB := $(ORFS_RESULTS)/3_3_place_gp.odb
 CHECK_DB ?= $(GATE_DB)
 
-$(FLOW_OUT)/global_place.done: $(STAMPS)/place.sha256 $(call forced,$(PLACE_STEPS))
+$(VARIANT_OUT)/global_place.done: $(STAGE_STAMPS)/place.sha256 $(call forced,$(PLACE_STEPS))
 	$(ORFS) $(addprefix do-,$(call steps_from,$(wordlist 1,3,$(PLACE_STEPS))))
 	@touch $@
 
@@ -268,7 +303,7 @@ GATE_RUN = GATE_LIBS="$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIB)" GATE_REPORT=$(F
 GATE_SDCS := flow/constraints/flow.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
 
 # Hold the floorplan's grid and macros, then the placed design under each mode's constraints
-flow-gate: $(FLOW_OUT)/global_place.done
+flow-gate: $(VARIANT_OUT)/global_place.done
 	GATE_DB=$(ORFS_RESULTS)/2_floorplan.odb GATE_GRID=1 $(GATE_RUN)
 	@for sdc in $(GATE_SDCS); do \
 	    echo "GATE_DB=$(GATE_DB) GATE_SDC=$$sdc ... flow_gate.tcl"; \
@@ -323,7 +358,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 # Judge the constraints and taps of the design that the CI flow placed
-ci-early: $(FLOW_OUT)/global_place.done
+ci-early: $(VARIANT_OUT)/global_place.done
 	@test -f $(EARLY_DEF) || { echo "ci-early: no placed DEF at $(EARLY_DEF)"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) -j $(SIGNOFF_CORES) --out build/signoff/ci_early
 
@@ -352,15 +387,15 @@ check-vt-share-rejects:
 
 .PHONY: scan-shift scan-shift-rejects fourstate fourstate-rejects
 
-FINAL_NETLIST ?= $(FLOW_OUT)/results/asap7/$(TOP)/base/6_final.v
-SCAN_REPORT := $(FLOW_OUT)/scan_chains.rpt
+FINAL_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+SCAN_REPORT := $(VARIANT_OUT)/scan_chains.rpt
 
 # Scan shift through every chain of the routed netlist
-scan-shift: $(FLOW_OUT)/final.done
+scan-shift: $(VARIANT_OUT)/final.done
 	tclsh tests/scan/run_scan.tcl $(FINAL_NETLIST) $(SCAN_REPORT) build/scan
 
 # Run the scan check on a netlist with two links swapped, which it must refuse
-scan-shift-rejects: $(FLOW_OUT)/final.done
+scan-shift-rejects: $(VARIANT_OUT)/final.done
 	tclsh tests/cases/swap_scan_links.tcl $(FINAL_NETLIST) $(SCAN_REPORT) build/scan_damaged/6_final.v
 	@if tclsh tests/scan/run_scan.tcl build/scan_damaged/6_final.v $(SCAN_REPORT) build/scan_damaged; then \
 	    echo "scan-shift-rejects: the scan check passed a netlist with swapped links"; exit 1; \
@@ -544,7 +579,7 @@ $(VIEWS_ARCS)/%.rows: $(VIEWS_ARCS)/%.block
 
 .PHONY: layer-rc-data layer-rc-fit layer-rc-check layer-rc-check-rejects
 
-RC_OUT := $(FLOW_OUT)/rc
+RC_OUT := $(VARIANT_OUT)/rc
 RC_RUN ?= the current run
 RC_SCRIPT := scripts/layer_rc.py
 RC_LEFS = $(PLATFORM_TECH_LEF) $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_MACRO_LEF)
@@ -558,7 +593,7 @@ endif
 endif
 
 # OpenRCX, in OpenROAD, on the final DEF; the estimates were written by placement and global routing
-layer-rc-data: $(FLOW_OUT)/final.done
+layer-rc-data: $(VARIANT_OUT)/final.done
 	@mkdir -p $(RC_OUT)
 	RC_LEFS="$(RC_LEFS)" RC_DEF=$(ORFS_RESULTS)/6_final.def RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	RC_SPEF=$(RC_OUT)/extracted.spef openroad -exit -no_init -threads $(THREADS) flow/scripts/rc_extract.tcl \
@@ -595,16 +630,16 @@ layer-rc-check-rejects: layer-rc-data
 GUARDS := flow/stage_guards.txt
 GUARDS_RUN = python3 scripts/stage_guards.py --guards $(GUARDS)
 
-stage-guards: $(FLOW_OUT)/final.done
-	$(GUARDS_RUN) --reports $(ORFS_REPORTS) --report $(FLOW_OUT)/stage_guards.rpt
+stage-guards: $(VARIANT_OUT)/final.done
+	$(GUARDS_RUN) --reports $(ORFS_REPORTS) --report $(VARIANT_OUT)/stage_guards.rpt
 
 # Run the check on copies of the summaries whose clock-tree setup slack lies 1 ps below its guard,
 # which it must refuse
-stage-guards-rejects: $(FLOW_OUT)/final.done
-	@rm -rf $(FLOW_OUT)/guards_damaged && mkdir -p $(FLOW_OUT)/guards_damaged
-	cp $(ORFS_REPORTS)/*_summary.txt $(FLOW_OUT)/guards_damaged/
-	python3 tests/cases/lower_cts_setup.py $(GUARDS) $(FLOW_OUT)/guards_damaged/4_cts_summary.txt
-	@if $(GUARDS_RUN) --reports $(FLOW_OUT)/guards_damaged; then \
+stage-guards-rejects: $(VARIANT_OUT)/final.done
+	@rm -rf $(VARIANT_OUT)/guards_damaged && mkdir -p $(VARIANT_OUT)/guards_damaged
+	cp $(ORFS_REPORTS)/*_summary.txt $(VARIANT_OUT)/guards_damaged/
+	python3 tests/cases/lower_cts_setup.py $(GUARDS) $(VARIANT_OUT)/guards_damaged/4_cts_summary.txt
+	@if $(GUARDS_RUN) --reports $(VARIANT_OUT)/guards_damaged; then \
 	    echo "stage-guards-rejects: the check passed a clock tree below its setup guard"; exit 1; \
 	else \
 	    echo "stage-guards-rejects: the stage below its guard was refused, as it must be"; \
@@ -663,7 +698,7 @@ endif
 
 # Hold endpoints below 20 ps of a routed layout, in one session for each mode and corner, with the added
 # delay of each delay cell measured at the worst scan link
-ECO_FROM ?= $(ORFS_RESULTS)
+ECO_FROM ?= $(BASE_RESULTS)
 ECO_ENDPOINTS ?= $(ECO_OUT)/endpoints
 ECO_DELAY_CELLS := HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 ECO_LIBS_ss = $(PLATFORM_LIBS_SS)
@@ -692,7 +727,7 @@ eco-hold-list: $(ECO_TABLES)
 
 # Apply the change lists to the routed database of release 1.0, then let the final report and the GDS
 # merge run on the result as on any other variant
-STAMP_INPUTS_eco := $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc eco/apply_changes.tcl $(ECO_CHANGES) \
+STAMP_INPUTS_eco := $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc eco/apply_changes.tcl $(ECO_CHANGES) \
                     flow/scripts/supply_connect.tcl $(STAMP_INPUTS_final)
 $(STAMPS)/eco.sha256: $(FLOW_OUT)/final.done
 
@@ -700,9 +735,9 @@ eco: $(ECO_OUT)/eco.done
 
 $(ECO_OUT)/eco.done: $(STAMPS)/eco.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_OUT)
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	ECO_START=$(abspath $(ORFS_RESULTS)/6_final.odb) ECO_LIBS="$(ECO_LIBS)" ECO_CHANGES="$(abspath $(ECO_CHANGES))" \
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	ECO_START=$(abspath $(BASE_RESULTS)/6_final.odb) ECO_LIBS="$(ECO_LIBS)" ECO_CHANGES="$(abspath $(ECO_CHANGES))" \
 	ECO_SUPPLY_CONNECT=$(abspath flow/scripts/supply_connect.tcl) ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
 	ECO_NETS=$(abspath $(ECO_OUT)/rerouted_nets.txt) \
 	$(PNR_RUN) eco/apply_changes.tcl > $(ECO_OUT)/apply.log 2>&1 || { tail -20 $(ECO_OUT)/apply.log; exit 1; }
@@ -806,3 +841,88 @@ endef
 
 eco-pictures: $(ECO_OUT)/eco.done
 	$(eco_pictures)
+
+# ---------------------------------------------------------------------------------------------------
+# Release 2.0: the compact derivative, built by the stages above with VARIANT=compact, and the rebuilt
+# layouts of releases 1.0 and 1.1 against their recorded files
+
+.PHONY: compact-spares-check compact-spares-check-rejects compact-spare-table release-compare release-compare-rejects \
+        release-2.0
+
+COMPACT_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/compact
+COMPACT_OUT := $(FLOW_OUT)/compact
+COMPACT_SPARES ?= eco/spare_cells_compact.txt
+
+# The committed table of spares as the compact flow placed them must equal the table of its layout
+compact-spares-check:
+	@mkdir -p $(COMPACT_OUT)
+	python3 eco/spare_table.py $(COMPACT_RESULTS)/6_final.def --output $(COMPACT_OUT)/spare_cells.txt
+	@if cmp -s $(COMPACT_OUT)/spare_cells.txt $(COMPACT_SPARES); then \
+	    echo "compact-spares-check: $(COMPACT_SPARES) equals the table of the layout, $$(grep -c '^spare_' $(COMPACT_SPARES)) spares"; \
+	else \
+	    diff $(COMPACT_SPARES) $(COMPACT_OUT)/spare_cells.txt | head -5; \
+	    echo "compact-spares-check: FAIL, $(COMPACT_SPARES) differs from the table of the layout"; exit 1; \
+	fi
+
+# Run the check on a copy of the table without its last spare, which it must refuse
+compact-spares-check-rejects:
+	@mkdir -p $(COMPACT_OUT)/rejects
+	sed '$$d' $(COMPACT_SPARES) > $(COMPACT_OUT)/rejects/spare_cells.txt
+	@if $(MAKE) --no-print-directory compact-spares-check COMPACT_SPARES=$(COMPACT_OUT)/rejects/spare_cells.txt; then \
+	    echo "compact-spares-check-rejects: the check passed a table without a spare"; exit 1; \
+	else \
+	    echo "compact-spares-check-rejects: the table without a spare was refused, as it must be"; \
+	fi
+
+# Copy the table of spares as placed into the repository (by hand, after the compact layout changes)
+compact-spare-table:
+	python3 eco/spare_table.py $(COMPACT_RESULTS)/6_final.def --output $(COMPACT_SPARES)
+
+# Layout files of releases 1.0 and 1.1 against the sha256 of runs 20 and 23
+RELEASES_1_X := tests/cases/releases_1_x.sha256
+RELEASE_COMPARE = python3 scripts/compare_releases.py $(RELEASES_1_X)
+
+release-compare:
+	$(RELEASE_COMPARE) $(ORFS_WORK)/results/asap7/$(TOP)
+
+# Run the comparison on copies whose 1.1 netlist has one more line, which it must refuse
+RELEASE_REJECTS := $(FLOW_OUT)/release_compare_rejects
+
+release-compare-rejects:
+	@rm -rf $(RELEASE_REJECTS) && mkdir -p $(RELEASE_REJECTS)/base $(RELEASE_REJECTS)/eco
+	cp $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.v $(RELEASE_REJECTS)/base/
+	cp $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.def $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.v \
+	    $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.odb $(RELEASE_REJECTS)/eco/
+	echo "// changed" >> $(RELEASE_REJECTS)/eco/6_final.v
+	@if $(RELEASE_COMPARE) $(RELEASE_REJECTS); then \
+	    echo "release-compare-rejects: the comparison passed a changed netlist"; exit 1; \
+	else \
+	    echo "release-compare-rejects: the changed netlist was refused, as it must be"; \
+	fi
+
+# The project's own checks on the compact layout
+define compact_checks
+$(MAKE) --no-print-directory check-cells VARIANT=compact
+$(MAKE) --no-print-directory check-vt-share VARIANT=compact
+$(MAKE) --no-print-directory scan-shift VARIANT=compact
+$(MAKE) --no-print-directory fourstate
+$(MAKE) --no-print-directory layer-rc-check VARIANT=compact
+$(MAKE) --no-print-directory stage-guards VARIANT=compact
+$(MAKE) --no-print-directory compact-spares-check
+endef
+
+# Release 2.0: the compact flow, its whole sign-off run with the release bars, the project's own checks,
+# the views and their check, then the layouts of releases 1.0 and 1.1 rebuilt and compared
+RELEASE_2_0_OUT := build/signoff/release_2_0
+VIEWS_2_0_OUT := build/views_2_0
+
+release-2.0:
+	$(MAKE) --no-print-directory final picture VARIANT=compact
+	@echo "$$(date -u +%FT%TZ) release 2.0: whole run with the release bars started" >> $(COMPACT_OUT)/STATUS.txt
+	signoff run signoff/$(TOP)_compact.toml --release -j $(RELEASE_CORES) --out $(RELEASE_2_0_OUT)
+	$(compact_checks)
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(COMPACT_RESULTS) VIEWS_OUT=$(VIEWS_2_0_OUT)
+	$(MAKE) --no-print-directory final eco VARIANT=base
+	$(MAKE) --no-print-directory release-compare
+	@echo "$$(date -u +%FT%TZ) release 2.0: sign-off, own checks, views and the 1.x comparison passed" >> $(COMPACT_OUT)/STATUS.txt
+	@echo "release 2.0: sign-off with the release bars, 7 own checks, the views and the 1.x comparison passed"

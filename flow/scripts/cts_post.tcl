@@ -176,6 +176,14 @@ foreach {pin buffer leaf} $srams {
 }
 detailed_placement
 
+# Repair setup on the built trees to the setup margin, where a variant's settings ask for it. Releases
+# 1.0 and 1.1 repair setup at placement alone.
+if {[env_var_equals CTS_REPAIR_SETUP 1]} {
+    estimate_parasitics -placement
+    repair_timing_helper -setup
+    detailed_placement
+}
+
 # Repair setup and hold against the constraints as built. Hold repair pads only the ends that miss the
 # margin: by default it also pads those that just meet it, which took 800 buffers for 100 ends.
 estimate_parasitics -placement

@@ -18,6 +18,13 @@ repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+if {[env_var_equals GRT_REPAIR_SETUP 1]} {
+    estimate_parasitics -global_routing
+    repair_timing_helper -setup
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
 estimate_parasitics -global_routing
 flow_repair_missed_hold
 global_route -start_incremental
