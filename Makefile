@@ -16,10 +16,12 @@ ifeq ($(VARIANT),base)
 VARIANT_OUT := $(FLOW_OUT)
 FLOW_CONFIG := flow/config.mk
 FLOW_CONFIGS := flow/config.mk
+VARIANT_PLACE_INPUTS :=
 else
 VARIANT_OUT := $(FLOW_OUT)/$(VARIANT)
 FLOW_CONFIG := flow/$(VARIANT).mk
 FLOW_CONFIGS := flow/config.mk flow/$(VARIANT).mk
+VARIANT_PLACE_INPUTS := flow/scripts/global_place_spares.tcl flow/scripts/place_spares.tcl eco/spare_plan.py
 endif
 STAGE_STAMPS := $(VARIANT_OUT)/stamps
 STATUS := $(VARIANT_OUT)/STATUS.txt
@@ -72,6 +74,7 @@ platform: $(PLATFORM_MK)
 
 $(PLATFORM_MK): $(STAMPS)/platform.sha256
 	tclsh scripts/platform/make_platform.tcl $(KIT) $(PLATFORM_OUT) $(LAYER_RC)
+	@mkdir -p $(VARIANT_OUT)
 	@echo "$$(date -u +%FT%TZ) platform: set-up written to $(PLATFORM_OUT)" >> $(STATUS)
 
 # A variant's layout flow may take a layer RC table of its own, and with it a set-up of its own
@@ -88,12 +91,13 @@ STAMP_INPUTS_flow_platform := scripts/platform/make_platform.tcl $(KIT)/config.m
 
 $(FLOW_PLATFORM_MK): $(FLOW_PLATFORM_STAMP)
 	tclsh scripts/platform/make_platform.tcl $(KIT) $(FLOW_PLATFORM_OUT) $(FLOW_LAYER_RC)
+	@mkdir -p $(VARIANT_OUT)
 	@echo "$$(date -u +%FT%TZ) platform: set-up of the $(VARIANT) layout written to $(FLOW_PLATFORM_OUT)" >> $(STATUS)
 endif
 
 FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
               check-cell-list flow-gate flow-gate-rejects check-floorplan check-floorplan-rejects \
-              check-cells check-cells-rejects release release-1.1
+              check-cells check-cells-rejects release release-1.1 congestion-map congestion-map-rejects
 ifneq ($(if $(MAKECMDGOALS),$(filter $(FLOW_GOALS),$(MAKECMDGOALS)),all),)
 include $(PLATFORM_MK)
 endif
@@ -129,6 +133,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256 $(PLATFORM_MK)
 	SYNTH_DONT_USE=$(PLATFORM_DONT_USE) \
 	$(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
 	@cat $(SYNTH_OUT)/cell_count.rpt
+	@mkdir -p $(VARIANT_OUT)
 	@echo "$$(date -u +%FT%TZ) synth: $$(awk '$$1 == "total" {print $$2}' $(SYNTH_OUT)/cell_count.rpt) cells, $@" >> $(STATUS)
 
 # ---------------------------------------------------------------------------------------------------
@@ -164,7 +169,7 @@ STAMP_INPUTS_floorplan := $(SYNTH_NETLIST) $(FLOW_CONFIGS) flow/constraints/flow
 STAMP_INPUTS_place := $(ORFS_RESULTS)/2_floorplan.odb $(FLOW_CONFIGS) $(FLOW_LAYER_RC) flow/scripts/scan_stitch.tcl \
                       flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl \
                       flow/scripts/global_place_post.tcl flow/scripts/resize_post.tcl flow/scripts/detail_place_post.tcl \
-                      flow/scripts/rc_estimates.tcl
+                      flow/scripts/rc_estimates.tcl $(VARIANT_PLACE_INPUTS)
 STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIGS) $(FLOW_LAYER_RC) tools/pnr_hooks.tcl flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/global_route_pre.tcl flow/scripts/floorplan_plan.tcl \
                     flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl
@@ -577,7 +582,7 @@ $(VIEWS_ARCS)/%.rows: $(VIEWS_ARCS)/%.block
 # ---------------------------------------------------------------------------------------------------
 # Layer RC table, fitted to OpenRCX extraction of a routed run and checked on the final run
 
-.PHONY: layer-rc-data layer-rc-fit layer-rc-check layer-rc-check-rejects
+.PHONY: layer-rc-data layer-rc-fit layer-rc-check layer-rc-check-rejects layer-rc-fit-compact layer-rc-resistance-rejects
 
 RC_OUT := $(VARIANT_OUT)/rc
 RC_RUN ?= the current run
@@ -605,9 +610,35 @@ layer-rc-data: $(VARIANT_OUT)/final.done
 layer-rc-fit: layer-rc-data
 	python3 $(RC_SCRIPT) fit $(RC_ARGS) --kit $(KIT)/setRC.tcl --table $(LAYER_RC) --run "$(RC_RUN)"
 
-# Estimated against extracted capacitance, within 5% on every routing layer and at placement
+# Estimated against extracted capacitance, within 5% on every routing layer and at placement. The
+# compact layout's table is also held to 10% on each routing layer's resistance.
+RC_CHECK_ARGS_compact := --resistance-tolerance 10
+
 layer-rc-check: layer-rc-data
-	python3 $(RC_SCRIPT) check $(RC_ARGS) --run "$(RC_RUN)" --report $(RC_OUT)/check.rpt
+	python3 $(RC_SCRIPT) check $(RC_ARGS) $(RC_CHECK_ARGS_$(VARIANT)) --run "$(RC_RUN)" --report $(RC_OUT)/check.rpt
+
+# Write the compact layout's table (by hand): resistance fitted on run 20 of the 1.x outline with the
+# kit's via values, and the placement wire's capacitance on runs 20 and 24 of both outlines, with run
+# 24's estimates and extraction copied into build/runs/run24
+RC_BASE_ARGS = --grt $(BASE_RESULTS)/rc_global_routing --place $(BASE_RESULTS)/rc_placement \
+               --extracted $(FLOW_OUT)/rc/extracted.spef
+RC_RUN24 := build/runs/run24
+
+layer-rc-fit-compact:
+	python3 $(RC_SCRIPT) fit-resistance $(RC_BASE_ARGS) --kit $(KIT)/setRC.tcl --run-table $(LAYER_RC) \
+	    --table flow/layer_rc_compact.tcl --run "run 20" \
+	    --placement-from "run 20:$(BASE_RESULTS):$(FLOW_OUT)/rc/extracted.spef" \
+	    --placement-from "run 24:$(RC_RUN24)/results:$(RC_RUN24)/extracted.spef"
+
+# Estimate run 20 again with the compact table whose M4 resistance is halved, which the resistance check
+# must refuse
+layer-rc-resistance-rejects:
+	@if python3 $(RC_SCRIPT) check $(RC_BASE_ARGS) --table tests/cases/bad_layer_rc_resistance.tcl \
+	    --run-table $(LAYER_RC) --resistance-tolerance 10 --run "bad table"; then \
+	    echo "layer-rc-resistance-rejects: the check passed a table with M4 resistance halved"; exit 1; \
+	else \
+	    echo "layer-rc-resistance-rejects: the bad table was refused, as it must be"; \
+	fi
 
 # Estimate the global routes again from their guides with a table whose M4 capacitance is 20% low,
 # which the check must refuse
@@ -627,7 +658,8 @@ layer-rc-check-rejects: layer-rc-data
 
 .PHONY: stage-guards stage-guards-rejects
 
-GUARDS := flow/stage_guards.txt
+GUARDS_compact := flow/stage_guards_compact.txt
+GUARDS := $(or $(GUARDS_$(VARIANT)),flow/stage_guards.txt)
 GUARDS_RUN = python3 scripts/stage_guards.py --guards $(GUARDS)
 
 stage-guards: $(VARIANT_OUT)/final.done
@@ -926,3 +958,24 @@ release-2.0:
 	$(MAKE) --no-print-directory release-compare
 	@echo "$$(date -u +%FT%TZ) release 2.0: sign-off, own checks, views and the 1.x comparison passed" >> $(COMPACT_OUT)/STATUS.txt
 	@echo "release 2.0: sign-off with the release bars, 7 own checks, the views and the 1.x comparison passed"
+
+# ---------------------------------------------------------------------------------------------------
+# Congestion map of a variant's global routes, drawn from the route guides over the placed DEF
+
+.PHONY: congestion-map congestion-map-rejects
+
+CONGESTION_RUN = python3 scripts/congestion_map.py --demand wires \
+                 --tech-lef $(PLATFORM_TECH_LEF) --macro-lef $(PLATFORM_MACRO_LEF)
+
+congestion-map: $(PLATFORM_MK)
+	$(CONGESTION_RUN) $(ORFS_RESULTS)/route.guide $(ORFS_RESULTS)/3_place.def \
+	    --png $(VARIANT_OUT)/congestion.png --summary $(VARIANT_OUT)/congestion.txt
+
+# Draw the map from guides with a line cut short, which it must refuse
+congestion-map-rejects: $(PLATFORM_MK)
+	@if $(CONGESTION_RUN) tests/cases/bad_route.guide $(ORFS_RESULTS)/3_place.def \
+	    --png $(VARIANT_OUT)/congestion_rejects.png; then \
+	    echo "congestion-map-rejects: the map was drawn from bad guides"; exit 1; \
+	else \
+	    echo "congestion-map-rejects: the bad guides were refused, as they must be"; \
+	fi

@@ -17,3 +17,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_spares.tcl
 # lost from the global routes to extraction. Release 1.1 asks at least +12 ps at every corner, so the
 # repair aims at 12 + 3.1 ps with 3 ps more for the spread from run to run.
 export HOLD_SLACK_MARGIN = 18
+
+# Setup margin of every repair, with setup repaired again on the built trees and on the global routes.
+# Trial runs of this outline lost up to 10.5 ps of setup from the clock tree to the final extraction,
+# and release 1.1 asks at least +10 ps at SS.
+export SETUP_SLACK_MARGIN = 20
+export CTS_REPAIR_SETUP = 1
+export GRT_REPAIR_SETUP = 1
