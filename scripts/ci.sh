@@ -41,6 +41,8 @@ flow_lane() {
   step flow "equivalence of the placed netlist with the RTL" make --no-print-directory ci-equivalence $cores
   step flow "equivalence check refuses a damaged netlist" make --no-print-directory ci-equivalence-rejects $cores
   step flow "early sign-off of the placed design" make --no-print-directory ci-early $cores
+  step flow "compact layout through global placement and its checks" \
+    make --no-print-directory ci-flow VARIANT=compact $cores
 }
 
 start=$SECONDS
@@ -53,7 +55,7 @@ wait $signoff_pid $flow_pid
 # Count the steps, and fail where a lane recorded fewer than it runs
 passed=$(grep -c '^passed ' "$results")
 failed=$(grep -c '^FAILED ' "$results")
-expected=5
+expected=6
 if ((passed + failed != expected)); then
   echo "ci: $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))
