@@ -28,7 +28,7 @@ STATUS := $(VARIANT_OUT)/STATUS.txt
 
 .PHONY: all help platform synth floorplan place cts grt route final picture signoff release ci-flow orfs \
         check-cell-list check-cell-list-rejects check-floorplan check-floorplan-rejects \
-        check-cells check-cells-rejects flow-gate flow-gate-rejects clean-flow
+        check-cells check-cells-rejects flow-gate flow-gate-rejects flow-gate-spares-rejects clean-flow
 .DELETE_ON_ERROR:
 
 all: final
@@ -96,7 +96,7 @@ $(FLOW_PLATFORM_MK): $(FLOW_PLATFORM_STAMP)
 endif
 
 FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
-              check-cell-list flow-gate flow-gate-rejects check-floorplan check-floorplan-rejects \
+              check-cell-list flow-gate flow-gate-rejects flow-gate-spares-rejects check-floorplan check-floorplan-rejects \
               check-cells check-cells-rejects release release-1.1 congestion-map congestion-map-rejects
 ifneq ($(if $(MAKECMDGOALS),$(filter $(FLOW_GOALS),$(MAKECMDGOALS)),all),)
 include $(PLATFORM_MK)
@@ -339,9 +339,25 @@ flow-gate-rejects:
 	    echo "flow-gate-rejects: the bad constraints were refused, as they must be"; \
 	fi
 
+# Run the gate on a compact design with one working flop unclocked beside the spare flops, whose clock
+# pins it passes, which it must refuse
+flow-gate-spares-rejects: $(VARIANT_OUT)/global_place.done
+	@if GATE_DB=$(GATE_DB) GATE_SDC=flow/constraints/func.sdc GATE_DAMAGE=tests/cases/unclock_flop.tcl \
+	    $(GATE_RUN) > $(VARIANT_OUT)/gate_spares_rejects.log 2>&1; then \
+	    echo "flow-gate-spares-rejects: the gate passed an unclocked flop"; exit 1; \
+	elif grep 'FAIL: func.sdc: check_setup finds' $(VARIANT_OUT)/gate_spares_rejects.log && \
+	    grep -F "  $$(sed -n 's/^damage: \(.*\) disconnected$$/\1/p' $(VARIANT_OUT)/gate_spares_rejects.log)" \
+	        $(FLOW_OUT)/gate_func.rpt; then \
+	    echo "flow-gate-spares-rejects: the unclocked flop was refused, as it must be"; \
+	else \
+	    tail -5 $(VARIANT_OUT)/gate_spares_rejects.log; \
+	    echo "flow-gate-spares-rejects: the gate stopped without naming the unclocked flop"; exit 1; \
+	fi
+
 ci-flow: check-cell-list check-cell-list-rejects
 	$(MAKE) --no-print-directory flow-gate
 	$(MAKE) --no-print-directory flow-gate-rejects
+	$(MAKE) --no-print-directory flow-gate-spares-rejects
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-rejects
 

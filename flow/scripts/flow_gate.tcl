@@ -6,6 +6,10 @@ foreach library $::env(GATE_LIBS) {
 read_db $::env(GATE_DB)
 set block [ord::get_db_block]
 set faults {}
+if {[info exists ::env(GATE_DAMAGE)]} {
+    puts "gate: damaging the design with $::env(GATE_DAMAGE)"
+    source $::env(GATE_DAMAGE)
+}
 
 proc overlap {first second} {
     expr {[$first xMin] < [$second xMax] && [$first xMax] > [$second xMin] &&
@@ -89,8 +93,27 @@ if {[info exists ::env(GATE_SDC)]} {
     set report [file rootname $::env(GATE_REPORT)]_[file rootname [file tail $::env(GATE_SDC)]].rpt
     check_setup -verbose > $report
     set channel [open $report]
-    set gaps [regexp -all -line {^Warning} [read $channel]]
+    set text [read $channel]
     close $channel
+
+    # Pass the spare flops' clock pins, which their cluster's tie cell holds low, and nothing else
+    set gaps 0
+    foreach warning [regexp -all -inline -line {^Warning[^\n]*(?:\n  [^\n]*)*} $text] {
+        set pins [lrange [split $warning "\n"] 1 end]
+        if {![string match "*unclocked register/latch pins*" $warning] || ![llength $pins]} {
+            incr gaps
+            continue
+        }
+        foreach pin $pins {
+            set pin [string trim $pin]
+            set inst [$block findInst [lindex [split $pin /] 0]]
+            set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+            if {![regexp {^spare_[0-9]+_flop/CLK$} $pin] || $net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+                incr gaps
+                break
+            }
+        }
+    }
     if {$gaps} {
         lappend faults "[file tail $::env(GATE_SDC)]: check_setup finds $gaps kinds of gap, listed in $report"
     }

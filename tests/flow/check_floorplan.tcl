@@ -231,8 +231,28 @@ proc clock_root {inst} {
     return none
 }
 
+# A spare flop stands off the chains, with every input on its cluster's tie net
+proc spare_flop {inst} {
+    if {![regexp {^spare_[0-9]+_flop$} [$inst getName]]} { return 0 }
+    foreach pin {CLK D SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} { return 0 }
+    }
+    return 1
+}
+
 if {$stage eq "placed"} {
-    set flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    set flops {}
+    set spares 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[spare_flop $inst]} {
+            incr spares
+        } else {
+            lappend flops $inst
+        }
+    }
+    puts "check_floorplan: [llength $flops] scan flops, $spares spare flops with tied inputs left out"
     set chained {}
     set chains 0
     set lengths {}
@@ -318,7 +338,8 @@ if {$stage eq "placed"} {
     set missing 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {([string match SDFH* $master] || [string match ICG* $master]) && ![dict exists $reached [$inst getName]/SE]} {
+        if {([string match SDFH* $master] || [string match ICG* $master]) && ![dict exists $reached [$inst getName]/SE]
+                && ![spare_flop $inst]} {
             incr missing
         }
     }
