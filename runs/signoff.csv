@@ -17,6 +17,24 @@ echo_canceller,setup_slack_ns,0.011124
 echo_canceller,synth_cells,61665
 echo_canceller,timed_endpoints,43687
 echo_canceller,wire_length_um,383433
+echo_canceller_compact,bench_echo_reduction_db,28.8
+echo_canceller_compact,bench_latency_cycles,4
+echo_canceller_compact,bench_phase_loop_cycles,10
+echo_canceller_compact,bench_symbols_per_cycle,4
+echo_canceller_compact,bench_tracked_frequency_error_pct,-0.16
+echo_canceller_compact,cell_area_um2,8617.14
+echo_canceller_compact,core_area_um2,13105.7
+echo_canceller_compact,die_area_um2,22273.6
+echo_canceller_compact,excepted_endpoints,19818
+echo_canceller_compact,exceptions,9
+echo_canceller_compact,hold_slack_ns,0.016159
+echo_canceller_compact,max_delays_ns,15
+echo_canceller_compact,period_ns,1
+echo_canceller_compact,power_mw,76.4467
+echo_canceller_compact,setup_slack_ns,0.030886
+echo_canceller_compact,synth_cells,61665
+echo_canceller_compact,timed_endpoints,43687
+echo_canceller_compact,wire_length_um,373891
 echo_canceller_eco,bench_echo_reduction_db,28.8
 echo_canceller_eco,bench_latency_cycles,4
 echo_canceller_eco,bench_phase_loop_cycles,10
