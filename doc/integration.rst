@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. The released layout is release 1.1: the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
+The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Two layouts are released. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
 
 Outline and pins
 ----------------
@@ -221,7 +221,7 @@ Each timing model is written by ``write_timing_model`` in a session that loads o
 
 The models give the insertion delay of the block's trees as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``dsp_clk`` and ``hclk``. The block's derates (5%, and 10% on the SRAM) are already in the models' setup and hold arcs, but not in their clock-to-output arcs. ``write_timing_model`` leaves out exceptions given with ``-through`` or ``-to``.
 
-The models were compared with the block's own timing of a few port paths in each mode, on the same parasitics (runs/views_run19.rst on run 19, and runs/views_1_1.rst on run 22, whose arcs differ from 1.0's by 2.1 ps at most). The setup and hold arcs of both modes agree with the block to within about 1 ps at SS and FF, because they already hold the block's derates. OpenSTA applies ``set_timing_derate -cell_delay`` and ``-net_delay`` to delay arcs only, so a top that derates its cells and nets does not derate these check arcs a second time. The clock-to-output arcs do not hold the derates, so on their own they are about 5% looser than the block: at SS a late output arc is 19 to 65 ps short (20 ps on ``out_valid``, 65 ps on ``ahb_rdata[0]``), and at FF an early output arc is about 10 ps late. When you derate every cell and net by 5% at the top, these arcs come back to within 1 ps of the block. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the block's earliest and latest flip-flop clock arrival without derates (198 ps on ``dsp_clk`` at SS and 110 ps at FF), about 10 ps below the derated tree at SS and 6 ps above it at FF. OpenSTA does not use these arcs in your timing, so they matter only if you balance your tree against them. No arc holds the delay of a driver on a clock pin, because the models were written without ``set_driving_cell``. The models also leave out the block's exceptions between ``dsp_clk`` and ``hclk``. Only ``scan_en`` in the shift mode has port paths that cross the clocks, and the block bounds those by one 10 ns period with no hold check. If you time ``scan_en`` against both clocks without declaring them asynchronous, you get an ordinary setup and hold check there, which is tighter than the block.
+The models were compared with the block's own timing of a few port paths in each mode, on the same parasitics (runs/views_run19.rst on run 19, and runs/views_1_1.rst on run 22, whose arcs differ from 1.0's by 2.1 ps at most). The setup and hold arcs of both modes agree with the block to within about 1 ps at SS and FF, because they already hold the block's derates. OpenSTA applies ``set_timing_derate -cell_delay`` and ``-net_delay`` to delay arcs only, so a top that derates its cells and nets does not derate these check arcs a second time. The clock-to-output arcs do not hold the derates, so on their own they are about 5% looser than the block: at SS a late output arc is 19 to 65 ps short (20 ps on ``out_valid``, 65 ps on ``ahb_rdata[0]``), and at FF an early output arc is about 10 ps late. When you derate every cell and net by 5% at the top, these arcs come back to within 1 ps of the block. The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the block's earliest and latest clock arrival without derates (198 ps on ``dsp_clk`` at SS and 110 ps at FF). The latest is a flip-flop, and the earliest at FF is an SRAM clock pin, since the SRAMs lead their registers. The arcs lie about 10 ps below the derated tree at SS and 6 ps above it at FF. OpenSTA does not use these arcs in your timing, so they matter only if you balance your tree against them. No arc holds the delay of a driver on a clock pin, because the models were written without ``set_driving_cell``. The models also leave out the block's exceptions between ``dsp_clk`` and ``hclk``. Only ``scan_en`` in the shift mode has port paths that cross the clocks, and the block bounds those by one 10 ns period with no hold check. If you time ``scan_en`` against both clocks without declaring them asynchronous, you get an ordinary setup and hold check there, which is tighter than the block.
 
 Each session prints the block's worst slack before it writes the model. At TT and FF its setup reads 10 to 13 ps below sign-off's on the path from ``hresetn`` to ``ahb_readyout``, because the router's timer charges the port budgets' reference pin its late less early clock arrival. The models do not depend on it (runs/views_1_1.rst).
 
@@ -233,6 +233,152 @@ Changes in release 1.1
 Release 1.1 changes nothing that the chip's floorplan, grid or clock tree depends on. Sign-off's frozen check on run 22, with release 1.0's routed DEF as its start, found the ports, pin shapes and pin order, the die and core, every placed cell of 1.0 with its master and place, the clock tree (but for the spare flops' tied clock pins) and every wire and via on M8, V8 and M9 unchanged. It counted 1,390 cells added (670 delay cells, 640 spare gates and 80 tie cells), none removed, resized or moved, and 1,518 nets rerouted. The abstract LEF is byte for byte that of 1.0.
 
 Take these views of 1.1 in place of 1.0's: the GDS, the netlist, the SPEF files and the six timing models. Their port arcs differ from 1.0's by 2.1 ps at most, and the constraints are unchanged.
+
+Release 2.0
+-----------
+
+Release 2.0 places the netlist of release 1.x on a smaller outline, for a chip floorplan that needs the
+area of the 16 copies back (0.356 mm2 against 0.454 mm2). The RTL, the netlist, the constraints and the
+port budgets are those of 1.x. The layout is new, so every view and every position below replaces that
+of 1.1. The figures come from the whole sign-off run of the release run of 2.0 (run 26,
+runs/release_2_0.rst), whose layout is byte for byte that of run 25.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+=================  ===========================================================
+Item               Value
+=================  ===========================================================
+Die                187.488 x 118.800 um (22,273.6 um2)
+Core               183.168 x 114.480 um, 2.16 um inside the die on every side
+SRAM band          along the north core edge, x 6.75 to 180.93 um, y 74.64 to
+                   116.64 um, both ends blocked
+Signal pins        469, on the same edges, layers and in the same order as 1.x
+=================  ===========================================================
+
+=====  ======================================  =====  ===============================================
+Edge   Ports                                   Layer  Position
+=====  ======================================  =====  ===============================================
+West   ``rx_data``                             M4     y 14.51 to 65.00, 20 bits at the height of each
+                                                      of the eight lane rows
+West   ``dsp_rst_n``, ``dsp_clk``,             M4     y 58.43, 59.39 and 60.35
+       ``rx_valid``
+West   ``tx_symbols``                          M4     y 77.82 to 113.44, beside the SRAM band
+East   ``out_data``                            M4     each bit at the height of the matching
+                                                      ``rx_data`` bit
+East   ``out_valid``                           M4     y 59.39
+South  ``scan_en``, ``scan_in``, ``scan_out``  M5     ``scan_en`` at x 6.11, chains 0 to 15 at x 10.04
+                                                      to 181.36, each ``scan_in`` beside its
+                                                      ``scan_out``
+South  ``ahb_*``, ``hclk``, ``hresetn``        M5     x 70.96 to 116.56, with ``hclk`` at 84.40 and
+                                                      ``hresetn`` at 84.88
+=====  ======================================  =====  ===============================================
+
+Supply
+~~~~~~
+
+The straps keep the width, the 21.6 um pitch and the offsets from the die's origin of 1.x, so the chip's
+grid needs no new pitch. The shorter die holds nine straps of each net on M9, where 1.x has ten:
+
+=====  =====  ==============================================
+Net    Layer  Strap centres (x, um)
+=====  =====  ==============================================
+VDD    M9     9.36 + 21.6 k, k = 0 to 8 (9.36 to 182.16)
+VSS    M9     6.16 + 21.6 k, k = 0 to 8 (6.16 to 178.96)
+=====  =====  ==============================================
+
+Each runs the core's height, y 2.15 to 116.65 um.
+
+Clocks
+~~~~~~
+
+The mean clock arrival at the registers, with the block's derates, is the block's insertion delay, in ps.
+The shorter die gives a shorter ``dsp_clk`` tree:
+
+=========  ======  =========  =========
+Clock      Corner  1.1        2.0
+=========  ======  =========  =========
+dsp_clk    SS      196.3      181.2
+dsp_clk    TT      \-         140.7
+dsp_clk    FF      129.5      119.7
+hclk       SS      145.4      144.0
+hclk       TT      \-         111.8
+hclk       FF      95.4       94.8
+=========  ======  =========  =========
+
+Deliver each clock to the block's pin ahead of the top's registers that talk to it by these figures,
+as for 1.1. The port registers lie within 12.6 ps of the mean on ``dsp_clk`` and 3.3 ps on ``hclk``.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The flow of 2.0 repairs hold to an 18 ps margin and setup to a 20 ps margin after the clock tree and on
+the global routes, so the margins of 1.1 are designed in rather than added by an ECO. Worst slack in
+the whole sign-off run, in ps:
+
+=====  ======  ========  ======
+Mode   Corner  Setup     Hold
+=====  ======  ========  ======
+func   SS      +30.9     +40.2
+func   TT      +138.3    +26.2
+func   FF      +177.8    +16.2
+shift  SS      +3663.7   +40.2
+shift  TT      +3738.3   +26.2
+shift  FF      +3777.8   +16.2
+=====  ======  ========  ======
+
+Hold keeps at least +12 ps at every corner, as release 1.1 asks, and functional setup at SS at least
++10 ps. No delay cell stands ahead of a scan input: the flow's hold repair fixed the scan links.
+
+Power
+~~~~~
+
+The workload drew 76.4 mW at TT (46.7 mW in the SRAMs, an estimate, 3.6 mW in the clock trees and
+1.1 mW of leakage), 0.7 mW less than release 1.1. The static drop was 1.46% (10.2 mV) on VDD, at
+``u_history/g_macro[4].u_ram``, and 1.07% (7.5 mV) on VSS, at ``u_history/g_macro[2].u_ram``, against
+1.23% and 1.28% in 1.1. The VDD drop rose because the die carries nine straps of each net where 1.1 has
+ten. The block takes 73% of the 2% budget on VDD and 53% on VSS, which leaves 0.54% (3.8 mV) on VDD
+and 0.93% (6.5 mV) on VSS for the chip's grid down to the block's M9 pins.
+
+Spare cells
+~~~~~~~~~~~
+
+The flow places 78 clusters after global placement, planned by ``eco/spare_plan.py`` on the rows as in
+1.1, and legalises them with the rest: 624 gates (0.95% of the 65,992 placed cells) and 78 tie cells, of
+the kinds and names of 1.1. They stand on five grid rows of up to 16 over the full rows south of the
+band, since the band ends hold no rows. eco/spare_cells_compact.txt lists them as placed, and
+``eco/nearest_spare.py X Y --table eco/spare_cells_compact.txt`` names the nearest of each kind.
+
+Views
+~~~~~
+
+``make release-2.0`` writes the views of 2.0 into ``build/views_2_0`` (``make views
+VIEWS_FROM=build/flow/results/asap7/echo_canceller/compact VIEWS_OUT=build/views_2_0`` alone), in the
+same sessions and with the same files as for 1.1. Their check passed in both modes. The arcs of the same
+ports differ from those of 1.1, and runs/views_2_0.rst gives each difference above 5 ps with its cause.
+Three matter to the chip:
+
+* ``rx_valid`` and ``ahb_addr[2]`` now reach their first cell over about 80 um of wire, so their pins
+  present 11.7 and 11.9 fF, and a ``BUFx2`` driving them takes about 30 ps more at SS. The hold arcs of
+  these pins read 4.0 and 5.9 ps more hold than the block does flat, because the model gives the wire
+  as a lumped load.
+* The scan chains were stitched again on the new placement, so ``scan_in[0]`` asks 83.4 ps of setup
+  at SS where 1.1 asked 19.1, and ``scan_out[0]`` arrives 20.1 ps earlier at FF. Both are within the
+  port budgets, and ``scan_in`` is held still in the functional mode.
+* The insertion delay of ``dsp_clk`` is shorter (Clocks above).
+
+What the chip changes for 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Place the new outline, 187.488 x 118.800 um, and connect to the new pin positions above. The edges,
+  layers and order of the pins are those of 1.x.
+* Land the chip's M9 straps on the nine straps of each net given under Supply. The pitch and offsets are
+  those of 1.x.
+* Balance the top's clock tree to the shorter insertion delay of ``dsp_clk`` (181.2 ps at SS and
+  119.7 ps at FF).
+* Take the GDS, LEF, netlist, SPEF and the six timing models of 2.0 together. The constraints, the port
+  budgets and the register map are unchanged.
+* Budget the chip's grid for the block's drop of 1.46% on VDD.
 
 Flow results for the next blocks
 --------------------------------
@@ -271,6 +417,8 @@ ECO stage                eco/, ``make eco``                  Applies committed c
                                                              committed spare table to the layout.
 =======================  ==================================  =========================================================
 
-The layer RC table replaces the kit's, which on run 18 estimated signal capacitance 15 to 22% above OpenRCX on M2 to M6, 5% above on M7 and 15% above at placement. Its rows are fitted on signal nets grouped by the layer that carries most of their length. Clock nets, which keep double spacing on M5 to M7, are reported by the check and not judged (run 19: 7.7% above OpenRCX at global route). Resistance is fitted too and reported, not judged. The table's via resistance is about a tenth of the kit's, because the extraction that it was fitted to gave the cut layers no resistance of their own (the technology LEF has none). The extraction now gives them the kit's values, as sign-off's does, so a refit would raise the vias' rows. A block with another layer use or density should run ``make layer-rc-check`` on its own first routed run before it relies on the table, and refit with ``make layer-rc-fit`` if a layer lies outside 5%.
+The layer RC table replaces the kit's, which on run 18 estimated signal capacitance 15 to 22% above OpenRCX on M2 to M6, 5% above on M7 and 15% above at placement. Its rows are fitted on signal nets grouped by the layer that carries most of their length. Clock nets, which keep double spacing on M5 to M7, are reported by the check and not judged (run 19: 7.7% above OpenRCX at global route). Resistance is fitted too and reported, not judged. The table's via resistance is about a tenth of the kit's, because the extraction that it was fitted to gave the cut layers no resistance of their own (the technology LEF has none). The extraction now gives them the kit's values, as sign-off's does, and the compact table below takes them unscaled. A block with another layer use or density should run ``make layer-rc-check`` on its own first routed run before it relies on the table, and refit with ``make layer-rc-fit`` if a layer lies outside 5%.
 
-Run 18 repeated the layout of run 17 and was not signed off again, so its losses are counted against the sign-off run of run 17. Run 19's own losses set most guards, so run 19 meets them by construction, and a later run is the first independent test of the table.
+Run 18 repeated the layout of run 17 and was not signed off again, so its losses are counted against the sign-off run of run 17. Run 19's own losses set most guards, so run 19 meets them by construction.
+
+The compact outline of release 2.0 was the first independent test of both tables (runs/flow_results_2_0.rst). On run 24, the first compact run, built with both tables unchanged, the stage guards passed, and every routing layer's capacitance lay within 3.1% of OpenRCX. The placement estimate read 7.5% low and failed, because the global routes in the fuller rows ran 9.1% longer than the placement estimate, against 4.0% on 1.x. The layer rows carry over to another density, and the placement wire does not. The compact layout therefore reads its own table, flow/layer_rc_compact.tcl (``make layer-rc-fit-compact``): the capacitance rows of 1.x, resistance refitted on run 20 with the kit's via values, which its check holds to 10% on every routing layer, and a placement wire fitted on runs 20 and 24. It also has its own guard table, flow/stage_guards_compact.txt, because its flow repairs setup again after the clock tree, so that setup at placement no longer bounds sign-off. Both rows that changed rest partly on the derivative, which no longer tests them. A block at another density should fit its placement wire on its own first routed run.

@@ -290,6 +290,21 @@ Tapped rows at each band end           16.65 um            (207.36 - 174.06) / 2
 
 The eight SRAMs stand in the band along the north core edge as four facing pairs. The left macro of each pair is mirrored, so both pin edges face the 10 um channel between them, which carries routing only under a placement blockage. The SRAM address and data registers are placed in the full rows south of the band. Below the band, eight lane rows run from west to east in the order X0, Y0, X1, Y1, X2, Y2, X3, Y3 from north to south, and the ``rx_data`` and ``out_data`` bits of each lane stand at its row's height on the west and east edges. ``tx_symbols`` enters on the west edge next to the band, ``dsp_clk`` at the middle of the west edge, and the register interface, ``hclk``, ``hresetn`` and the scan ports on the south edge.
 
+Release 2.0 is a compact derivative of the same netlist at 65% starting utilization, for a chip floorplan that needs the area of its 16 copies back. The same derivation gives:
+
+=====================================  ==================  =============================================
+Quantity                               Value               Derivation
+=====================================  ==================  =============================================
+Core area for 65%                      21,166 um2          (8,140 + 5,618) / 0.65
+Core                                   183.17 x 114.48 um  1.6:1, height on the 2.16 um step
+Starting utilization                   65.6%               13,758 / 20,969
+Die                                    187.49 x 118.80 um  22,273.6 um2, 21% below release 1.x
+Band ends                              4.6 and 4.4 um      (183.17 - 174.06) / 2, blocked
+Rows south of the band                 183.17 x 71.4 um    all logic, spare cells included
+=====================================  ==================  =============================================
+
+The band, its channels, the lane rows and the pin edges and order are kept, and the pins are spread over the shorter edges. The band ends are too short for tapped rows, so they are blocked, and every cell stands in the rows south of the band. The M8 and M9 straps keep the pitch and the offsets from the die's origin, so nine of each rail fit on M9.
+
 The power grid has M1 and M2 follow-pin rails, M5 and M6 straps at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 meshes of 1.6 um straps at a 21.6 um pitch, which carry the supply alone. The block's supply pins are the M9 straps. The M5 straps cross the SRAMs' M4 supply bars. Signals route on M2 to M7.
 
 Targets

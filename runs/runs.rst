@@ -35,6 +35,10 @@ run20   final   +11.0     0       +21.6      +6.9       0         0    26,874   
 run21   final   +11.3     0       +21.6      +6.9       0         0    26,874      66,265     run 19 routed with router seed 3
 run22   eco     +10.7     0       +29.5      +13.0      \-        0    26,874      67,655     ECO of 1.0: 670 delay cells, 80 spare clusters
 run23   eco     +10.7     0       +29.5      +13.0      \-        0    26,874      67,655     release 1.1, run 22 rebuilt; SIGNOFF PASS
+run24t  final   +9.6      0       +22.1      +5.2       0         0    20,969      64,572     1.x settings at 65% (scratch configuration)
+run24   final   +21.2     0       +23.0      +13.7      0         0    20,969      66,789     compact: spares, hold margin 18 ps, 1.x tables
+run25t  final   +28.9     0       +40.6      +14.5      0         0    20,969      66,597     setup repaired to 20 ps after the tree
+run25   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     compact RC table; SIGNOFF PASS
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -55,3 +59,5 @@ The records:
 * views_1_1.rst: the timing views of run 22, their check, their arcs against 1.0, and the cause of the views sessions' lower setup at TT and FF.
 * metal_trial_1_1.rst: a spare wired in by metal alone on a scratch copy of run 22, with sign-off's frozen and routing checks.
 * release_1_1.rst, signoff_release_1_1_excerpt.txt and timing_release_1_1_excerpt.txt: run 23, the release run of 1.1 from a clean checkout, with the whole sign-off run of the ECO layout at the release bars.
+* floorplan_2_0.rst, congestion_run25.png and congestion_run20.png: the outline and floorplan of release 2.0, and runs 24t to 25 judged at placement and global route.
+* flow_results_2_0.rst, layer_rc_check_run24.txt and stage_guards_run24.txt: the layer RC and stage guard tables of 1.x tested on run 24, the first compact run, and their refit for the compact layout.
