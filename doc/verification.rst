@@ -326,7 +326,7 @@ Chains                                Clock    Length  Bits checked  Output
 15                                    hclk     428     1,284         as shifted
 ====================================  =======  ======  ============  ==========
 
-Every chain passed. The run took 166 s, almost all of it in building the netlist. On the routed netlist of release 1.1 (run 22), whose links hold 670 delay cells and which has 80 spare flops off the chains, every chain passed in the same way, in 195 s. On that netlist the copy with swapped links failed in the same way, and a copy in which one spare flop was renamed so that it no longer reads as a spare failed at the count (``SCAN FAIL: the netlist has 8390 scan flops but the chains hold 8389``). The netlist copy with swapped links (``make scan-shift-rejects`` on run 19's netlist) failed on chains 2 and 3 alone, where no length and polarity reproduce the output, and the script ended with ``SCAN FAIL`` and exit code 1.
+Every chain passed. The run took 166 s, almost all of it in building the netlist. On the routed netlist of release 1.1 (run 22), whose links hold 670 delay cells and which has 80 spare flops off the chains, every chain passed in the same way, in 195 s. On that netlist the copy with swapped links failed in the same way, and a copy in which one spare flop was renamed so that it no longer reads as a spare failed at the count (``SCAN FAIL: the netlist has 8390 scan flops but the chains hold 8389``). On the routed netlist of release 2.0 (run 26), whose chains were stitched again on the compact placement with the same lengths and whose 78 spare flops stand off the chains, every chain passed in 220 s. The netlist copy with swapped links (``make scan-shift-rejects`` on run 19's netlist) failed on chains 2 and 3 alone, where no length and polarity reproduce the output, and the script ended with ``SCAN FAIL`` and exit code 1.
 
 The kit's scan flop model races in this simulation. The clock tree has no delay, so a flop whose clock leaf is evaluated later in the same time step takes the new value of the flop before it, and a chain then behaves as about half its length. The script therefore replaces the four scan flop models with ones that update by nonblocking assignment, as the flow's own flop models for Verilator do. The ICG cells and all combinational cells keep the kit's models.
 

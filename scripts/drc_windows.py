@@ -59,9 +59,11 @@ def run_figures(run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with report.json and drc/")
+    parser.add_argument("--list", help="file to write each checked window's centre and the runs that checked it")
     args = parser.parse_args()
 
     seen = set()
+    checked_by = {}
     total_windows = None
     for run in args.runs:
         status, violations, stock, count, total_windows = run_figures(run)
@@ -72,11 +74,24 @@ def main():
         rules = marker_rules(os.path.join(run, "drc", "violations.txt"))
         new = centres - seen
         seen |= centres
+        for centre in centres:
+            checked_by.setdefault(centre, []).append(str(args.runs.index(run) + 1))
         print(f"{run}: drc {status}, {count} windows ({len(new)} not checked before), "
               f"{violations} markers outside the stock classes, {stock} stock markers")
         print("    rules with markers: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
 
     print(f"distinct windows checked: {len(seen)} of {total_windows}")
+
+    # Write the checked windows, by centre from south to north and west to east
+    if args.list:
+        with open(args.list, "w") as listing:
+            listing.write("# Written by scripts/drc_windows.py: the windows checked, by the centre of their cut-layer shapes in um,\n"
+                          "# and the runs that checked them\n")
+            for number, run in enumerate(args.runs, 1):
+                listing.write(f"# run {number}: {run}\n")
+            for x, y in sorted(seen, key=lambda centre: (centre[1], centre[0])):
+                listing.write(f"{x:8.1f} {y:8.1f}  {','.join(checked_by[(x, y)])}\n")
+        print(f"drc_windows: {len(seen)} windows written to {args.list}")
 
 
 if __name__ == "__main__":
