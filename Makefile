@@ -83,7 +83,8 @@ FLOW_LAYER_RC := $(LAYER_RC)
 FLOW_PLATFORM_STAMP := $(STAMPS)/platform.sha256
 FLOW_PLATFORM_MK := $(PLATFORM_MK)
 else
-FLOW_LAYER_RC := flow/layer_rc_$(VARIANT).tcl
+LAYER_RC_compact_two_edges := flow/layer_rc_compact.tcl
+FLOW_LAYER_RC := $(or $(LAYER_RC_$(VARIANT)),flow/layer_rc_$(VARIANT).tcl)
 FLOW_PLATFORM_OUT := $(PLATFORM_OUT)_$(VARIANT)
 FLOW_PLATFORM_STAMP := $(STAGE_STAMPS)/flow_platform.sha256
 FLOW_PLATFORM_MK := $(FLOW_PLATFORM_OUT)/platform.mk

@@ -40,15 +40,24 @@ The band was kept because the data flow asks for it:
 * The receive bus runs straight west to east, with each lane row's ``rx_data`` and ``out_data`` pins
   at the same height on the two edges. The band leaves both edges free from the south edge to the band,
   so the eight lane rows keep their full spread (y 14.5 to 65.0 um).
-* Two half-bands, one on the north edge at its west end and one on the south edge at its east end, would
-  leave both side edges free only between the half-bands, from y 45 to 72 um. The 160 receive bits and
-  their outputs would then share 27 um of each edge, and the lane rows would squeeze between the SRAMs.
-  The read multiplexer would gather its 64-bit words from two groups of macros 70 um apart, and the
-  south half-band would sit on the edge that carries the AHB-Lite and scan pins.
+* Two half-bands, one on the north edge at its west end and one on the south edge at its east end,
+  leave both side edges free only between the half-bands, from y 45 to 72 um. The lane rows' pins must
+  then share that stretch of each edge, the read multiplexer gathers its 64-bit words from two groups
+  of macros 70 um apart, and the south half-band sits on the edge that carries the AHB-Lite and scan
+  pins.
 * The order of the macros along the band does not shorten a path. Each slot of the frame reads one macro
   for either group, chosen by the delay, so every macro feeds the same multiplexer.
 
-The two-edge floorplan was judged on that geometry alone and was not placed.
+The two-edge floorplan was also built, as run 27t (``make final VARIANT=compact_two_edges``, with
+``FLOORPLAN_STYLE=two_edges`` over the compact settings), to see what the congestion map and the worst
+paths say of it. The same pin script put the 160 receive bits into y 57.4 to 65.6 um of the west edge,
+at the least M4 pitch of 0.048 um, and their outputs likewise on the east edge, and moved the bus pins
+west of the south half-band (x 27.3 to 72.9 um). It routed with no violation and read more setup than
+the band (table below), with the same share of congested gcells. The band was kept for release 2.0,
+because the two-edge pin plan crowds 320 pins of the receive bus into 8 um of each side edge, where the
+chip's neighbouring blocks and its receive bus must meet them, and moves the bus pins off the centre of
+the south edge, while the plan asks that the pins keep 1.x's edges and order spread over the new edges.
+The band meets every target with 20 ps of setup above its goal. Run 27t was not signed off.
 
 Pins keep their edges and order, spread over the new edges by the same script: the lane rows' bits on
 the west and east edges at y 14.5 to 65.0 um, ``tx_symbols`` beside the band's west end, and the bus and
@@ -59,9 +68,10 @@ where 1.x has ten.
 Layouts judged at placement and global route
 --------------------------------------------
 
-Every layout below has the outline and floorplan above. Each was judged at global placement and at
-global route before it was routed. Density is the global placer's target (each asked 0.62 and was
-raised to the uniform 0.63 that the free area allows) and its final overflow. Global-route overflow is
+Every layout below has the outline above, and all but run 27t the band. Each was judged at global
+placement and at global route before it was routed. Density is the global placer's target (each asked
+0.62, and the band's were raised to the uniform 0.63 that their free area allows) and its final
+overflow. Global-route overflow is
 that of the first routes and the gcell edges left above the adjusted capacity, all with free tracks left.
 Setup is the flow's own figure at SS, in ps.
 
@@ -73,6 +83,7 @@ run24t   1.x settings at 65%, no spares (scratch)     0.63 (0.10) 16,093, 6     
 run24    spares, hold margin 18 ps, 1.x RC table      0.63 (0.10) 16,927, 2      98%         +28.6  +18.8  +21.2
 run25t   run 24 with setup repaired to 20 ps          0.63 (0.10) 18,077, 8      100%        +15.7  +30.9  +28.9
 run25    run 25t with the compact RC table            0.63 (0.10) 20,251, 6      97%         +20.5  +23.5  +30.8
+run27t   run 25 with the SRAMs on two edges           0.62 (0.10) 6,614, 24      99%         +19.7  +33.1  +38.4
 run20    release 1.0, for comparison                  0.62 (0.10) 6,930, 6       95%         +31.6  +14.9  +11.0
 =======  ===========================================  ==========  =============  ==========  =====  =====  =====
 
@@ -88,6 +99,7 @@ run24    ``u_filter/filter[17]`` to ``u_rotator/upper[30]``       the same lane,
          (group 1, Y2)
 run25t   ``u_phase_loop/product[36]`` to ``half_sum[13]``         ``u_filter/filter[1]`` to ``u_rotator/upper[14]``
 run25    ``u_alignment/symbols[12]`` to ``u_filter/filter[1]``    ``u_alignment/symbols[16]`` to ``u_filter/filter[2]``
+run27t   ``u_alignment/symbols[12]`` to ``u_filter/filter[8]``    (final report: +38.4 ps, hold at FF +16.4 ps)
 =======  ======================================================  ======================================================
 
 The worst paths stay inside a lane's filter and rotator, or run from the alignment window into a
@@ -101,13 +113,16 @@ Congestion
 ``make congestion-map`` draws each gcell's global-route demand against its capacity on the worst of M2
 to M7, counting a net where its guide crosses the gcell along the layer's direction, and taking 75% of
 the tracks, as the global router leaves the rest to detailed routing. The maps are
-runs/congestion_run25.png and, for comparison, runs/congestion_run20.png:
+runs/congestion_run25.png, runs/congestion_run27t.png for the two edges and, for comparison,
+runs/congestion_run20.png:
 
 ==========  =======================  ========  ========  =========  =================================
 Run         Gcells                   Over 80%  Over 90%  Over 100%  Densest rows
 ==========  =======================  ========  ========  =========  =================================
 run20       86,814 (211.7 x 133.9)   6.67%     2.05%     0.37%      \-
 run25       68,224 (187.5 x 118.8)   13.36%    4.63%     1.25%      y 63.8 to 75.2 um, below the band
+run27t      68,224 (187.5 x 118.8)   13.45%    4.40%     1.06%      y 62.7 to 74.1 um, below the
+                                                                    north-west half-band
 ==========  =======================  ========  ========  =========  =================================
 
 The hottest rows lie directly south of the band, where the SRAMs' address and data registers and the

@@ -40,6 +40,7 @@ run24   final   +21.2     0       +23.0      +13.7      0         0    20,969   
 run25t  final   +28.9     0       +40.6      +14.5      0         0    20,969      66,597     setup repaired to 20 ps after the tree
 run25   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     compact RC table; SIGNOFF PASS
 run26   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     release 2.0, run 25 rebuilt; SIGNOFF PASS
+run27t  final   +38.4     0       +35.1      +16.4      0         0    20,969      67,632     run 25 with the SRAMs on two edges (trial)
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -60,7 +61,7 @@ The records:
 * views_1_1.rst: the timing views of run 22, their check, their arcs against 1.0, and the cause of the views sessions' lower setup at TT and FF.
 * metal_trial_1_1.rst: a spare wired in by metal alone on a scratch copy of run 22, with sign-off's frozen and routing checks.
 * release_1_1.rst, signoff_release_1_1_excerpt.txt and timing_release_1_1_excerpt.txt: run 23, the release run of 1.1 from a clean checkout, with the whole sign-off run of the ECO layout at the release bars.
-* floorplan_2_0.rst, congestion_run25.png and congestion_run20.png: the outline and floorplan of release 2.0, and runs 24t to 25 judged at placement and global route.
+* floorplan_2_0.rst, congestion_run25.png, congestion_run27t.png and congestion_run20.png: the outline and floorplan of release 2.0, and runs 24t to 25 and 27t judged at placement and global route.
 * views_2_0.rst: the timing views of run 25 in both modes, their check, and every arc that moved from 1.1 by more than 5 ps, traced.
 * release_2_0.rst, signoff_release_2_0_excerpt.txt and timing_release_2_0_excerpt.txt: run 26, the release run of 2.0 from a clean checkout, with the whole sign-off run at the release bars and the rebuilt layouts of 1.0 and 1.1.
 * flow_results_2_0.rst, layer_rc_check_run24.txt and stage_guards_run24.txt: the layer RC and stage guard tables of 1.x tested on run 24, the first compact run, and their refit for the compact layout.

@@ -87,6 +87,9 @@ foreach pin $::sram_clock_pins {
     set step [expr {$micron * ([$inst getOrient] in {MY R180} ? 1 : -2)}]
     set x [expr {$pin_x + $step}]
     set y [expr {[[$inst getBBox] yMin] - $halo - 2 * $row_height}]
+    if {[[$inst getBBox] yMin] <= [[$block getCoreArea] yMin]} {
+        set y [expr {[[$inst getBBox] yMax] + $halo + $row_height}]
+    }
 
     set nearest ""
     set best 0

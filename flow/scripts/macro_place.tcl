@@ -28,8 +28,13 @@ set core_x1 [lindex $core_box 0]
 set channel [dict get $::plan channel]
 set boxes {}
 set x [lindex [dict get $geometry slots] 0 0]
+set row_y [lindex [dict get $geometry slots] 0 1]
 foreach name $rams slot [dict get $geometry slots] index [lsearch -all $rams *] {
-    lassign $slot - y orientation
+    lassign $slot slot_x y orientation
+    if {$y != $row_y} {
+        set x $slot_x
+        set row_y $y
+    }
     set x [expr {$core_x1 + $site * ceil(($x - $core_x1) / $site - 1e-6)}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     set inst [$block findInst $name]
@@ -52,6 +57,11 @@ set halo [dict get $::plan row_halo]
 lassign $core_box core_x1 core_y1 core_x2 core_y2
 set bottom [expr {$core_y1 + 0.27 * ceil(([lindex $boxes 0 1] - $halo - $core_y1) / 0.27 - 1e-6)}]
 foreach {left right} $boxes {
+    if {[lindex $left 1] - $core_y1 < 1e-6} {
+        set top [expr {$core_y1 + 0.27 * ceil(([lindex $left 3] + $halo - $core_y1) / 0.27 - 1e-6)}]
+        block_box $block $micron [list [lindex $left 2] $core_y1 [lindex $right 0] $top]
+        continue
+    }
     block_box $block $micron [list [lindex $left 2] $bottom [lindex $right 0] $core_y2]
 }
 foreach end [dict get $geometry blocked_ends] {

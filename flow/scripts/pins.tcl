@@ -14,7 +14,8 @@ set die_centre_x [expr {($die_x1 + $die_x2) / 2.0}]
 
 set ram [[ord::get_db] findMaster fakeram_256x64]
 set ram_size [list [expr {double([$ram getWidth]) / $micron}] [expr {double([$ram getHeight]) / $micron}]]
-set band [dict get [band_geometry $core_box $ram_size] band]
+set geometry [band_geometry $core_box $ram_size]
+set band [dict get $geometry band]
 
 # Spread ports evenly over a span, stepping over a reserved window
 proc spread {ports low high {reserved {}}} {
@@ -58,7 +59,7 @@ for {set row 0} {$row < [dict get $::plan lane_rows]} {incr row} {
     set position [expr {$row / 2}]
     set polarization [expr {$row % 2}]
     set first [expr {20 * (4 * $polarization + $position)}]
-    lassign [lane_row_span $core_box $band $row] low high
+    lassign [lane_row_span $core_box $band $row [dict get $geometry floor]] low high
     set bits {}
     for {set bit [expr {$first + 19}]} {$bit >= $first} {incr bit -1} {
         lappend bits $bit
@@ -84,6 +85,14 @@ foreach pattern {ahb_sel ahb_trans* ahb_write ahb_size* ahb_burst* ahb_prot* ahb
     lappend bus_ports {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
 }
 set bus_span [expr {0.48 * [llength $bus_ports]}]
+set core_x1 [lindex $core_box 0]
+set core_x2 [lindex $core_box 2]
+
+# Keep the south pins clear of SRAMs on the south edge
+if {[dict exists $geometry south]} {
+    set core_x2 [lindex [dict get $geometry south] 0]
+    set die_centre_x [expr {($core_x1 + $core_x2) / 2.0}]
+}
 foreach {port x} [spread $bus_ports [expr {$die_centre_x - $bus_span / 2}] [expr {$die_centre_x + $bus_span / 2}]] {
     put $port M5 $x $die_y1
 }
@@ -94,8 +103,6 @@ set chains [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {
     lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set core_x1 [lindex $core_box 0]
-set core_x2 [lindex $core_box 2]
 set bus_window [list [expr {$die_centre_x - $bus_span / 2 - 2.0}] [expr {$die_centre_x + $bus_span / 2 + 2.0}]]
 foreach {port x} [spread $scan_ports [expr {$core_x1 + 2.0}] [expr {$core_x2 - 2.0}] $bus_window] {
     put $port M5 $x $die_y1

@@ -59,7 +59,7 @@ Open:
 * In release 1.1, setup at SS lost 0.34 ps in the ECO on a path whose nets the stage did not reroute. The cause was not traced beyond the 98 nets that the router rerouted beside the changed ones.
 * The compact layout's placement wire capacitance rests on runs 20 and 24, and its setup guard at placement on runs 25t and 25, so the derivative no longer tests either. No third outline has tested them.
 * The layer RC table of 1.0 and 1.1 keeps its resistance 35 to 66% low against OpenRCX with the kit's via values, reported and not judged. Only the compact table's resistance is refitted and judged (10%). Clock nets are reported, not judged (+8.6% on run 25).
-* The two-edge floorplan was judged on its geometry and was not placed (runs/floorplan_2_0.rst). Run 24t used a scratch configuration that is not committed.
+* The two-edge floorplan (run 27t) routed with +38.4 ps of setup in the flow's final report, against +30.8 ps for the band, with the same share of congested gcells. It crowds the 320 receive-bus pins into 8 um of each side edge, so the band was kept, and run 27t was not signed off (runs/floorplan_2_0.rst). Run 24t used a scratch configuration that is not committed.
 * Release 2.0's drop on VDD rose to 1.46% from 1.23%, since the smaller die carries nine straps of each net where 1.x has ten, which leaves the chip 0.54% on VDD.
 * The SRAM has typical-only Liberty views, so SRAM timing (derated by 10%), SRAM power and the drop that rests on it are estimates.
 * Four mutant survivors, all clock gates (93 of the default draw, 3, 15 and 102 of seed 1), are equal in function by reasoning alone, without a proof.
