@@ -50,7 +50,7 @@ The figures come from the release run of 2.0 (run 26): `make release-2.0 THREADS
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1 and 2.0 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. The layer RC table and the stage guards of 1.x met their first independent test on run 24 of the compact outline, but for the placement estimate, whose cause was found before the compact layout got tables of its own (runs/flow_results_2_0.rst). Release 2.0's margins come from its flow, with no ECO, and its release run rebuilt the layouts of 1.0 and 1.1 byte for byte. CI (`bash .ci/run`, with an empty HOME) passed all six steps, the compact layout through global placement among them, in 17 minutes 38 seconds on a clean clone of commit 8ee175b.
+Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1 and 2.0 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. The layer RC table and the stage guards of 1.x met their first independent test on run 24 of the compact outline, but for the placement estimate, whose cause was found before the compact layout got tables of its own (runs/flow_results_2_0.rst). Release 2.0's margins come from its flow, with no ECO, and its release run rebuilt the layouts of 1.0 and 1.1 byte for byte. CI (`bash .ci/run`, with an empty HOME) passed all six steps, the compact layout through global placement among them, in 16 minutes 4 seconds on a clean clone of commit 0878a31.
 
 Open:
 
@@ -63,7 +63,7 @@ Open:
 * Release 2.0's drop on VDD rose to 1.46% from 1.23%, since the smaller die carries nine straps of each net where 1.x has ten, which leaves the chip 0.54% on VDD.
 * The SRAM has typical-only Liberty views, so SRAM timing (derated by 10%), SRAM power and the drop that rests on it are estimates.
 * Four mutant survivors, all clock gates (93 of the default draw, 3, 15 and 102 of seed 1), are equal in function by reasoning alone, without a proof.
-* DRC ran on part of the die's windows only: 173 of 308 of release 1.0 over seven draws, one draw of release 1.1, and 99 of 228 of release 2.0 over three draws (runs/drc_windows_2_0.rst). The SRAMs are black boxes in DRC and LVS.
+* DRC ran on part of the die's windows only: 173 of 308 of release 1.0 over seven draws, one draw of release 1.1, and 113 of 228 of release 2.0 over four draws (runs/drc_windows_2_0.rst). The SRAMs are black boxes in DRC and LVS.
 * The models leave out the `-through`/`-to` exceptions between the clocks, and their clock-to-output arcs hold no derates. The three SPEF files are the same, because ASAP7 has one set of extraction rules. The arcs of 2.0 differ from 1.1's on the scan and bus ports (runs/views_2_0.rst).
 * The metal-only trial of 1.1 changes M1 by the lower enclosure of each new VIA12, because the cells' pins lie on M1 (runs/metal_trial_1_1.rst). No metal-only trial or frozen check was run on 2.0.
 * `hresetn` reaches `ahb_readyout` and `ahb_resp` through logic alone.
@@ -78,7 +78,7 @@ Release 2.0 is the compact layout of the release run of 2.0 (run 26), built from
 * What changed and why: the chip places the block 16 times, and release 1.x used 53% of its core once routed, so 2.0 takes the same netlist to 65% starting utilization at the same aspect ratio (die 22,274 um2, 21% smaller). The SRAM band still fits along the north edge, its ends are blocked, and all logic lies in the rows south of it (runs/floorplan_2_0.rst). The flow variant `compact` (flow/compact.mk) places the spare clusters of 1.1 after global placement, repairs hold to an 18 ps margin and setup to 20 ps after the clock tree and on the global routes, and reads its own layer RC table and stage guards. Pins keep their edges and order, and the M8 and M9 straps their pitch and offsets (doc/integration.rst, Release 2.0).
 * Signed off: the whole sign-off run of `signoff/echo_canceller_compact.toml` with the release bars, whose goals add a die of at most 22,300 um2 and the margins of 1.1. Then the approved-cell, SLVT-share, scan shift, four-state, layer RC, stage guard and spare table scripts, the views and their check in both modes, and the comparison of the rebuilt 1.0 and 1.1 with runs 20 and 23.
 * Not run in the release run: the `-rejects` targets, the views' arc comparison with 1.1 and the further DRC draws (run on run 25, the same layout), the congestion maps, further mutant draws, flat timing of the block in the chip, and any SRAM view beyond the typical one.
-* Rebuild: check out commit af5e50d or any later commit, make `build/` an empty folder, and run `make release-2.0 THREADS=8`. `make final VARIANT=compact` builds the layout alone.
+* Rebuild: check out commit af5e50d or any later commit, make `build/` an empty folder, and run `make release-2.0 THREADS=8`. `make final VARIANT=compact` builds the layout alone. Commit 0878a31 gave the floorplan scripts the two-edge style of run 27t, and at that commit the compact layout rebuilt byte for byte as run 25, and 1.0 and 1.1 as runs 20 and 23.
 
 ## Release 1.1
 
