@@ -328,7 +328,7 @@ shift  FF      +3777.8   +16.2
 =====  ======  ========  ======
 
 Hold keeps at least +12 ps at every corner, as release 1.1 asks, and functional setup at SS at least
-+10 ps. No delay cell stands ahead of a scan input: the flow's hold repair fixed the scan links.
++10 ps. No ECO was needed: the flow's own hold repair padded the scan links, with the delay cells that it chose.
 
 Power
 ~~~~~

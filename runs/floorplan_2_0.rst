@@ -75,32 +75,32 @@ overflow. Global-route overflow is
 that of the first routes and the gcell edges left above the adjusted capacity, all with free tracks left.
 Setup is the flow's own figure at SS, in ps.
 
-=======  ===========================================  ==========  =============  ==========  =====  =====  =====
-Run      Settings                                     GP density  GR overflow    Tightest    Place  GR     Final
-                                                      (overflow)  (first, left)  area
-=======  ===========================================  ==========  =============  ==========  =====  =====  =====
-run24t   1.x settings at 65%, no spares (scratch)     0.63 (0.10) 16,093, 6      101%        +28.2  +15.5  +9.6
-run24    spares, hold margin 18 ps, 1.x RC table      0.63 (0.10) 16,927, 2      98%         +28.6  +18.8  +21.2
-run25t   run 24 with setup repaired to 20 ps          0.63 (0.10) 18,077, 8      100%        +15.7  +30.9  +28.9
-run25    run 25t with the compact RC table            0.63 (0.10) 20,251, 6      97%         +20.5  +23.5  +30.8
-run27t   run 25 with the SRAMs on two edges           0.62 (0.10) 6,614, 24      99%         +19.7  +33.1  +38.4
-run20    release 1.0, for comparison                  0.62 (0.10) 6,930, 6       95%         +31.6  +14.9  +11.0
-=======  ===========================================  ==========  =============  ==========  =====  =====  =====
+=======  ===========================================  ===========  =============  ==========  =====  =====  =====
+Run      Settings                                     GP density   GR overflow    Tightest    Place  GR     Final
+                                                      (overflow)   (first, left)  area
+=======  ===========================================  ===========  =============  ==========  =====  =====  =====
+run24t   1.x settings at 65%, no spares (scratch)     0.63 (0.10)  16,093, 6      101%        +28.2  +15.5  +9.6
+run24    spares, hold margin 18 ps, 1.x RC table      0.63 (0.10)  16,927, 2      98%         +28.6  +18.8  +21.2
+run25t   run 24 with setup repaired to 20 ps          0.63 (0.10)  18,077, 8      100%        +15.7  +30.9  +28.9
+run25    run 25t with the compact RC table            0.63 (0.10)  20,251, 6      97%         +20.5  +23.5  +30.8
+run27t   run 25 with the SRAMs on two edges           0.62 (0.10)  6,614, 24      99%         +19.7  +33.1  +38.4
+run20    release 1.0, for comparison                  0.62 (0.10)  6,930, 6       95%         +31.6  +14.9  +11.0
+=======  ===========================================  ===========  =============  ==========  =====  =====  =====
 
 Run 24t used a scratch configuration (flow/config.mk at 65%), which is not committed. The worst paths
 of each were:
 
-=======  ======================================================  ======================================================
-Run      Global route                                            Final report
-=======  ======================================================  ======================================================
-run24t   ``u_filter/filter[16]`` to ``u_rotator/lower[11]``       ``applied_gains[16]`` to ``u_lms/taps[121]``, with
-         (group 1, X0)                                           37 ps of skew against it
-run24    ``u_filter/filter[17]`` to ``u_rotator/upper[30]``       the same lane, ``filter[20]`` to ``upper[30]``
+=======  =====================================================  =====================================================
+Run      Global route                                           Final report
+=======  =====================================================  =====================================================
+run24t   ``u_filter/filter[16]`` to ``u_rotator/lower[11]``     ``applied_gains[16]`` to ``u_lms/taps[121]``, with
+         (group 1, X0)                                          37 ps of skew against it
+run24    ``u_filter/filter[17]`` to ``u_rotator/upper[30]``     the same lane, ``filter[20]`` to ``upper[30]``
          (group 1, Y2)
-run25t   ``u_phase_loop/product[36]`` to ``half_sum[13]``         ``u_filter/filter[1]`` to ``u_rotator/upper[14]``
-run25    ``u_alignment/symbols[12]`` to ``u_filter/filter[1]``    ``u_alignment/symbols[16]`` to ``u_filter/filter[2]``
-run27t   ``u_alignment/symbols[12]`` to ``u_filter/filter[8]``    (final report: +38.4 ps, hold at FF +16.4 ps)
-=======  ======================================================  ======================================================
+run25t   ``u_phase_loop/product[36]`` to ``half_sum[13]``       ``u_filter/filter[1]`` to ``u_rotator/upper[14]``
+run25    ``u_alignment/symbols[12]`` to ``u_filter/filter[1]``  ``u_alignment/symbols[16]`` to ``u_filter/filter[2]``
+run27t   ``u_alignment/symbols[12]`` to ``u_filter/filter[8]``  (final report: +38.4 ps, hold at FF +16.4 ps)
+=======  =====================================================  =====================================================
 
 The worst paths stay inside a lane's filter and rotator, or run from the alignment window into a
 filter, as on 1.x. None runs to the SRAMs or along the band. Run 24t showed that the outline can lose

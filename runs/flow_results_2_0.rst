@@ -1,5 +1,5 @@
 Layer RC table and stage guards on the compact outline
-=====================================================
+======================================================
 
 The layer RC table (flow/layer_rc.tcl) and the stage guard table (flow/stage_guards.txt) were fitted on
 runs 18 and 19 of the 1.x outline, so every 1.x run met them by construction. The compact outline of
@@ -31,12 +31,12 @@ the placement estimate's length, fitted where the global routes ran 4.0% longer 
 In the compact rows they run 9.1% longer, while the extracted capacitance per um of global route is
 the same on both outlines:
 
-=======  =================  ==================  =========  ==============  =================
+=======  =================  ===================  =========  ==============  ==================
 Run      Placement length   Global-route length  Ratio      Extracted C     fF per um of route
-=======  =================  ==================  =========  ==============  =================
-run20    352,598 um         366,670 um          1.040      54,629 fF       0.1490
-run24    333,921 um         364,154 um          1.091      54,517 fF       0.1497
-=======  =================  ==================  =========  ==============  =================
+=======  =================  ===================  =========  ==============  ==================
+run20    352,598 um         366,670 um           1.040      54,629 fF       0.1490
+run24    333,921 um         364,154 um           1.091      54,517 fF       0.1497
+=======  =================  ===================  =========  ==============  ==================
 
 The layer rows therefore hold on the new outline, and only the placement value depends on how full the
 rows are.

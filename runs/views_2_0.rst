@@ -93,14 +93,14 @@ Scan chain 0 and scan_en
 
 Chains are stitched by location at placement, so chain 0 starts and ends at other flops in 2.0:
 
-============  ===============================================  =================================================
-End           1.1                                              2.0
-============  ===============================================  =================================================
-First flop    reset_port, 49 um from the pin, behind input351  u_rotator/lower[12] of g_group[0] polarization 1
-              HB1xp67, hold8120 HB4xp67 and hold8910 HB1xp67    position 3, 6 um from the pin, behind input386
-                                                               HB1xp67, hold6583 HB3xp67 and hold6584 HB4xp67
-Last flop     g_group[0].u_lms/taps[158], QN at 5.50 fF         the same rotator's lower[1], QN at 1.69 fF
-============  ===============================================  =================================================
+============  ==============================================  ================================================
+End           1.1                                             2.0
+============  ==============================================  ================================================
+First flop    reset_port, 49 um from the pin, behind          u_rotator/lower[12] of group 0, Y3, 6 um from
+              input351 HB1xp67, hold8120 HB4xp67 and          the pin, behind input386 HB1xp67, hold6583
+              hold8910 HB1xp67                                HB3xp67 and hold6584 HB4xp67
+Last flop     g_group[0].u_lms/taps[158], QN at 5.50 fF       the same rotator's lower[1], QN at 1.69 fF
+============  ==============================================  ================================================
 
 Both new flops hang on the g_group[0] gated branch, whose clock arrives 20.8 ps (capture, SS) and
 18.8 ps (launch, SS) earlier than at the flops of 1.1. The delay cells ahead of the first flop add
