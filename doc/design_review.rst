@@ -76,3 +76,63 @@ The runs named below are those of the testbench (see the verification guide) and
      - Bench run ``dsp_reset`` (a two-cycle reset pulse).
 
 The reviewers also confirmed, and the specification now states, that the history delivers one word per group per frame at every coarse and fine delay, that the coarse delay needs a lower bound (32 cycles here) and an upper bound (8,176), that the receive latency of 4 and the phase loop of 10 cycles are inside their limits, that the tap product selection, the detector sign and the LMS gradient are correct, and that the estimator's operands must belong to the same receive word.
+
+Release 2.1 clock gating
+------------------------
+
+The clock gating of release 2.1 was reviewed by a reviewer who had no part in it and who was given only the specification, the frozen and the changed modules, and their differences. It was a reading review, with nothing simulated. No case was found in which a register under a new gate loads another value than in the frozen RTL, in two states, as long as the enables meet timing. The reviewer worked through every enable against the frozen load condition, reset forcing and its stages, the first cycle after reset, disabled, restarting and re-enabled groups with taps loaded while the group clock is off, applied and refused commits around a dsp reset, snapshots, scan shift and enable glitches. The findings are listed below with the check that covers each. Those marked release run are covered by the whole sign-off run of release 2.1 (runs/release_2_1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 36 30 24
+
+   * - Id
+     - Severity
+     - Case
+     - Action
+     - Covered by
+   * - F1
+     - medium
+     - A compared enable is the register's whole next-value path plus a comparator, and it must meet the gate's earlier setup. The worst is the NCO's first angle after the 32-bit phase sum. A missed enable keeps a stale angle or phasor for a cycle and corrupts ``out_data``.
+     - None in the RTL. The flow and sign-off time every gate enable.
+     - Gating setup of the ``slack`` check at every corner, release run.
+   * - F2
+     - low
+     - The enable of ``u_applied_gate`` includes ``transfer_in_bounds``, which is formed from the hclk transfer register. The handshake keeps the transfer register still while it is read, as it did for the frozen load condition.
+     - None. The transfer register stays a qualified crossing.
+     - ``crossings`` check, release run. Bench runs ``hclk_reset``, ``delay_limits`` and ``ahb_errors``.
+   * - F3
+     - low
+     - The group gates' registers now stand behind two gates in series, and the phasor hold stages sit on separate gated clocks, so skew between them can break hold from stage to stage.
+     - The specification now says that these gates are nested.
+     - Hold of the ``slack`` check at FF in both modes, release run.
+   * - F4
+     - low
+     - After a power-up reset of 7 or 8 cycles, stage 4 (and 3) of the phasor hold loads one cycle after its forced window with an X enable in four-state simulation, while the frozen register is already known. No output is affected.
+     - The specification no longer claims that no compared register is X after reset.
+     - Four-state reset check on the variant (``make fourstate VARIANT=power``), which passed.
+   * - F5
+     - note
+     - With a reset of seven cycles or fewer, the group clock need not run in stages 7 to 9, so the forcing of the compared gates has no effect. The frozen RTL behaves the same.
+     - Specification corrected.
+     - Bench run ``dsp_reset``.
+   * - F6
+     - low
+     - At a large frequency offset the NCO angles and phasors change in every cycle, so the NCO and phasor hold gates stay open and their comparators add power.
+     - None. The saving is measured on the specification's workload only.
+     - Open. No power run was made with a large offset.
+   * - F7
+     - low
+     - A stuck-at-1 fault on a compared enable only makes a register reload its own value, so scan capture cannot find it (about 360 compared bits per group).
+     - None.
+     - Open. No fault coverage was run for scan.
+   * - F8
+     - note
+     - Registers split for the gates have new names (``difference_held``, ``total_held``, ``stage_value``, ``first_upper``, ``offset_upper``, ``packed_word``), and the old names are wires.
+     - The constraints, scan scripts and sign-off configurations were searched for the old names and use none.
+     - Scan shift check and the ``crossings`` check, release run.
+   * - F9
+     - note
+     - The specification gave the gate count only for two taps, said "every cycle" for "every edge of its clock", left ``write_data`` out of the gates that are not forced on, left out that the power gate is forced on in its reset, and did not point from the rules of clocks and modes to the new gates.
+     - Specification corrected.
+     - This review.

@@ -266,7 +266,7 @@ dsp_clk   1.0 ns   datapath, history, the dsp_clk side of the transfers
 hclk      4.0 ns   AHB-Lite slave and register file, asynchronous to dsp_clk
 ========  =======  ============================================================
 
-In the functional mode ``scan_en`` is 0. In the shift mode both clocks run at 10 ns and ``scan_en`` is free. Every flip-flop is a scan flip-flop on one of 16 chains, and no chain crosses between the clock domains. Clock gates hold each group's datapath while the group is disabled, the tap registers between updates and the register file between writes. Every clock gate of a register with a reset is forced on while its domain is in reset, and ``scan_en`` enables every clock gate in test. The gates of the transfer register and the snapshot hold register are not forced on, because those registers have no reset and must keep their contents through one.
+In the functional mode ``scan_en`` is 0. In the shift mode both clocks run at 10 ns and ``scan_en`` is free. Every flip-flop is a scan flip-flop on one of 16 chains, and no chain crosses between the clock domains. Clock gates hold each group's datapath while the group is disabled, the tap registers between updates and the register file between writes. Every clock gate of a register with a reset is forced on while its domain is in reset, and ``scan_en`` enables every clock gate in test. The gates of the transfer register and the snapshot hold register are not forced on, because those registers have no reset and must keep their contents through one. The power variant of release 2.1 adds gates under the same rules, described at the end of this specification.
 
 Floorplan and size
 ------------------
@@ -338,3 +338,77 @@ RTL freeze
 
 The RTL is frozen at commit 29d2b98, whose files are those of the freeze in the project's earlier history (commit 3f05ed5 there, which this repository does not hold). A change to it from there on needs a reason from a report, a review or a failing test, and its commit names that reason. At the frozen RTL, 52% starting utilization gives a core of 207.36 x 129.60 um (26,874 um2) and a die of 211.68 x 133.92 um (28,348 um2).
 
+Release 2.1 clock gating
+------------------------
+
+The power variant of release 2.1 adds 8T + 24 clock gates (40 at T = 2) to registers that hold their value in most cycles. Its file list is design_power.json, which reads the changed modules from rtl/power/ in place of the frozen files of the same names. Every output has the same value in every cycle as in the frozen RTL, and the testbench runs unchanged on both.
+
+Each new gate is an instance of the clock gate wrapper. Eight are fed by ``dsp_clk``. The other 4T + 8 in each group are fed by the group's datapath clock, which is itself gated, so their registers stand behind two gates in series. No gate of the frozen RTL is nested this way. Two kinds of enable are used. A register with its own load condition is clocked only when that condition holds. A register that was loaded at every edge of its clock is clocked only when its next value differs from the value it holds, so after every edge it holds the same value as in the frozen RTL, whatever it held before. The phasor hold is a shift register, and each of its stages has its own gate, which compares the stage with its input.
+
+In the table, g is the group, q and r the output and input polarization, k the tap index, s the stage and j the cycle of the frame. Stage k of a group's reset is ``dsp_rst_n`` delayed by k cycles, as in the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 26 30 16
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers
+     - Forced on in reset
+   * - ``g_group[g].u_tap_products.g_polarization[q].g_input[r].g_tap[k].u_product_gate``
+     - group g
+     - next dm or dp of the tap differs from the held one
+     - ``difference_held``, ``total_held`` (22 bits)
+     - stage 8 of group g
+   * - ``g_group[g].u_lms.g_phasor[s].u_stage_gate``
+     - group g
+     - input of stage s differs from the stage
+     - ``stage_value`` (16 bits)
+     - stage 7 of group g
+   * - ``g_group[g].u_nco.u_first_gate``
+     - group g
+     - next angle of position 0 differs
+     - ``first_upper`` (9 bits)
+     - stage 9 of group g
+   * - ``g_group[g].u_nco.u_offset_gate``
+     - group g
+     - a next angle or carry of positions 1 to 3 differs
+     - ``offset_upper``, ``carry`` (33 bits)
+     - stage 9 of group g
+   * - ``g_group[g].u_nco.u_phasor_gate``
+     - group g
+     - a next cosine or sine differs
+     - ``cosine``, ``sine`` (64 bits)
+     - stage 9 of group g
+   * - ``g_group[g].u_power.u_power_gate``
+     - ``dsp_clk``
+     - last cycle of a power window
+     - ``power`` (26 bits)
+     - power reset, stage 3
+   * - ``u_history.g_packed[j].u_packed_gate``
+     - ``dsp_clk``
+     - slot j + 1
+     - ``packed_word`` (16 bits)
+     - no
+   * - ``u_history.u_write_data_gate``
+     - ``dsp_clk``
+     - slot 0
+     - ``write_data`` (64 bits)
+     - no
+   * - ``u_control.u_config_transfer.u_applied_gate``
+     - ``dsp_clk``
+     - ``dsp_apply``
+     - ``configured``, ``applied_control``, ``applied_amplitude``, ``applied_delay``, ``applied_gains`` (74 bits)
+     - registered ``dsp_rst_n``
+   * - ``u_control.u_config_transfer.u_record_gate``
+     - ``dsp_clk``
+     - a commit is taken
+     - ``commit_frame_record``, ``commit_refused_record`` (17 bits)
+     - no
+
+In reset, the gate of every register with a reset is forced on for as long as that register's own reset is asserted, so the register takes its reset value at the same edge as in the frozen RTL. The compared registers have no reset. Their gates are forced on in the reset stage of their module, given in the table, so in reset they are loaded at every edge of the group clock as in the frozen RTL. Note that for a reset of seven cycles or fewer the group clock may not run in those stages, and the registers then keep their values as in the frozen RTL. Outside reset the comparison loads any of them whose input differs from it. In four-state simulation a compared register can hold X for a few cycles after a short power-up reset, because its enable compares against an X, while the frozen register is already known. No output depends on it, and the four-state reset check passes on the variant. The gates of the history packing registers, of ``write_data`` and of the commit records are not forced on, because those registers have no reset in the frozen RTL either. The commit records must not change while an acknowledge is on its way to hclk.
+
+In scan shift, ``scan_en`` drives the test enable of every new gate as it does for the others, so every flip-flop is clocked at each shift edge and the chains are unchanged.
+
+At a configuration commit, the record gate opens in the last cycle of the frame in which the commit is taken, whether the commit is applied or refused. The applied gate opens in the same cycle only when the commit is applied (``dsp_apply``), so a refused commit leaves the applied configuration and CONFIGURED untouched, as before. The power gate opens once in every 1,024 cycles, at the edge that completes a window (cycle n with n mod 1,024 = 2), and stays open throughout the power reset.
