@@ -84,6 +84,7 @@ FLOW_PLATFORM_STAMP := $(STAMPS)/platform.sha256
 FLOW_PLATFORM_MK := $(PLATFORM_MK)
 else
 LAYER_RC_compact_two_edges := flow/layer_rc_compact.tcl
+LAYER_RC_power := flow/layer_rc_compact.tcl
 FLOW_LAYER_RC := $(or $(LAYER_RC_$(VARIANT)),flow/layer_rc_$(VARIANT).tcl)
 FLOW_PLATFORM_OUT := $(PLATFORM_OUT)_$(VARIANT)
 FLOW_PLATFORM_STAMP := $(STAGE_STAMPS)/flow_platform.sha256
@@ -98,7 +99,8 @@ endif
 
 FLOW_GOALS := all platform synth floorplan place cts grt route final picture signoff orfs ci-flow \
               check-cell-list flow-gate flow-gate-rejects flow-gate-spares-rejects check-floorplan check-floorplan-rejects \
-              check-cells check-cells-rejects release release-1.1 congestion-map congestion-map-rejects
+              check-cells check-cells-rejects release release-1.1 congestion-map congestion-map-rejects \
+              power-split power-split-rejects release-2.1
 ifneq ($(if $(MAKECMDGOALS),$(filter $(FLOW_GOALS),$(MAKECMDGOALS)),all),)
 include $(PLATFORM_MK)
 endif
@@ -117,16 +119,21 @@ check-cell-list-rejects:
 # ---------------------------------------------------------------------------------------------------
 # Synthesis
 
-RTL_SOURCES ?= $(shell tclsh flow/rtl_sources.tcl)
-SYNTH_OUT := $(FLOW_OUT)/synth
+# The power variant reads its own file list, with the changed units of release 2.1, and has a
+# netlist of its own. Every other variant shares the frozen RTL's netlist.
+RTL_DESIGN_power := design_power.json
+RTL_DESIGN := $(or $(RTL_DESIGN_$(VARIANT)),design.json)
+RTL_SOURCES ?= $(shell tclsh flow/rtl_sources.tcl $(RTL_DESIGN))
+SYNTH_NAME := $(if $(RTL_DESIGN_$(VARIANT)),synth_$(VARIANT),synth)
+SYNTH_OUT := $(FLOW_OUT)/$(SYNTH_NAME)
 SYNTH_NETLIST := $(SYNTH_OUT)/$(TOP).v
 SYNTH_SDC := flow/constraints/flow.sdc
-STAMP_INPUTS_synth := $(RTL_SOURCES) $(SYNTH_SCRIPT) $(SYNTH_SDC) flow/constraints/func.sdc \
+STAMP_INPUTS_$(SYNTH_NAME) := $(RTL_SOURCES) $(SYNTH_SCRIPT) $(SYNTH_SDC) flow/constraints/func.sdc \
                       $(STAMPS)/platform.sha256
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha256 $(PLATFORM_MK)
+$(SYNTH_NETLIST): $(STAMPS)/$(SYNTH_NAME).sha256 $(PLATFORM_MK)
 	@mkdir -p $(SYNTH_OUT)
 	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_OUT_DIR=$(SYNTH_OUT) \
 	SYNTH_LIBS="$(PLATFORM_LIBS_SS)" SYNTH_MACRO_LIB=$(PLATFORM_MACRO_LIB) \
@@ -175,6 +182,7 @@ STAMP_INPUTS_cts := $(ORFS_RESULTS)/3_place.odb $(FLOW_CONFIGS) $(FLOW_LAYER_RC)
                     flow/scripts/clock_arrivals.tcl flow/scripts/global_route_pre.tcl flow/scripts/floorplan_plan.tcl \
                     flow/scripts/supply_connect.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl
 STAMP_INPUTS_grt := $(ORFS_RESULTS)/4_cts.odb $(FLOW_CONFIGS) $(FLOW_LAYER_RC) tools/pnr_hooks.tcl flow/scripts/global_route_pre.tcl flow/scripts/rc_estimates.tcl \
+                    flow/scripts/power_recovery.tcl \
                     flow/scripts/global_route_post.tcl flow/scripts/timing_report.tcl flow/scripts/clock_report.tcl \
                     flow/scripts/clock_arrivals.tcl flow/scripts/supply_connect.tcl
 STAMP_INPUTS_route := $(ORFS_RESULTS)/5_1_grt.odb $(FLOW_CONFIGS) tools/pnr_hooks.tcl flow/scripts/detail_route_pre.tcl \
@@ -190,7 +198,7 @@ grt: $(VARIANT_OUT)/grt.done
 route: $(VARIANT_OUT)/route.done
 final: $(VARIANT_OUT)/final.done
 
-$(STAMPS)/synth.sha256: $(PLATFORM_MK)
+$(STAMPS)/$(SYNTH_NAME).sha256: $(PLATFORM_MK)
 $(STAGE_STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) $(FLOW_PLATFORM_MK)
 $(STAGE_STAMPS)/place.sha256: $(VARIANT_OUT)/floorplan.done
 $(STAGE_STAMPS)/cts.sha256: $(VARIANT_OUT)/place.done
@@ -369,15 +377,17 @@ clean-flow:
 # Continuous integration: the test command
 
 include tools/equivalence.mk
+include tools/power.mk
 
-SIGNOFF_CONFIG := signoff/echo_canceller.toml
+SIGNOFF_CONFIG_power := signoff/echo_canceller_power.toml
+SIGNOFF_CONFIG := $(or $(SIGNOFF_CONFIG_$(VARIANT)),signoff/echo_canceller.toml)
 SIGNOFF_CORES ?= 8
 EARLY_DEF := $(ORFS_RESULTS)/3_3_place_gp.def
 
 .PHONY: ci ci-signoff ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_$(VARIANT)
 
 # Judge the constraints and taps of the design that the CI flow placed
 ci-early: $(VARIANT_OUT)/global_place.done
@@ -425,9 +435,18 @@ scan-shift-rejects: $(VARIANT_OUT)/final.done
 	    echo "scan-shift-rejects: the swapped links were found, as they must be"; \
 	fi
 
-# Four-state simulation of the RTL from an unknown start through both resets
+# Four-state simulation of the RTL from an unknown start through both resets. The power variant's RTL is
+# the frozen RTL with its own units from rtl/power/ in their place.
+ifeq ($(RTL_DESIGN),design.json)
 fourstate:
 	tclsh tests/fourstate/run_fourstate.tcl rtl build/fourstate
+else
+fourstate:
+	@rm -rf build/fourstate_$(VARIANT) && mkdir -p build/fourstate_$(VARIANT)/rtl
+	cp rtl/*.sv build/fourstate_$(VARIANT)/rtl/
+	cp $(filter rtl/$(VARIANT)/%,$(RTL_SOURCES)) build/fourstate_$(VARIANT)/rtl/
+	tclsh tests/fourstate/run_fourstate.tcl build/fourstate_$(VARIANT)/rtl build/fourstate_$(VARIANT)
+endif
 
 # Run the four-state check on RTL whose tap registers have no reset, which it must refuse
 fourstate-rejects:
@@ -630,6 +649,7 @@ layer-rc-fit: layer-rc-data
 # Estimated against extracted capacitance, within 5% on every routing layer and at placement. The
 # compact layout's table is also held to 10% on each routing layer's resistance.
 RC_CHECK_ARGS_compact := --resistance-tolerance 10
+RC_CHECK_ARGS_power := --resistance-tolerance 10
 
 layer-rc-check: layer-rc-data
 	python3 $(RC_SCRIPT) check $(RC_ARGS) $(RC_CHECK_ARGS_$(VARIANT)) --run "$(RC_RUN)" --report $(RC_OUT)/check.rpt
@@ -676,6 +696,7 @@ layer-rc-check-rejects: layer-rc-data
 .PHONY: stage-guards stage-guards-rejects
 
 GUARDS_compact := flow/stage_guards_compact.txt
+GUARDS_power := flow/stage_guards_compact.txt
 GUARDS := $(or $(GUARDS_$(VARIANT)),flow/stage_guards.txt)
 GUARDS_RUN = python3 scripts/stage_guards.py --guards $(GUARDS)
 
@@ -927,9 +948,9 @@ compact-spares-check-rejects:
 compact-spare-table:
 	python3 eco/spare_table.py $(COMPACT_RESULTS)/6_final.def --output $(COMPACT_SPARES)
 
-# Layout files of releases 1.0 and 1.1 against the sha256 of runs 20 and 23
-RELEASES_1_X := tests/cases/releases_1_x.sha256
-RELEASE_COMPARE = python3 scripts/compare_releases.py $(RELEASES_1_X)
+# Layout files of releases 1.0, 1.1 and 2.0 against the sha256 of runs 20, 23 and 26
+RELEASES := tests/cases/releases.sha256
+RELEASE_COMPARE = python3 scripts/compare_releases.py $(RELEASES)
 
 release-compare:
 	$(RELEASE_COMPARE) $(ORFS_WORK)/results/asap7/$(TOP)
@@ -938,8 +959,9 @@ release-compare:
 RELEASE_REJECTS := $(FLOW_OUT)/release_compare_rejects
 
 release-compare-rejects:
-	@rm -rf $(RELEASE_REJECTS) && mkdir -p $(RELEASE_REJECTS)/base $(RELEASE_REJECTS)/eco
+	@rm -rf $(RELEASE_REJECTS) && mkdir -p $(RELEASE_REJECTS)/base $(RELEASE_REJECTS)/eco $(RELEASE_REJECTS)/compact
 	cp $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.v $(RELEASE_REJECTS)/base/
+	cp $(COMPACT_RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.v $(RELEASE_REJECTS)/compact/
 	cp $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.def $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.v \
 	    $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.odb $(RELEASE_REJECTS)/eco/
 	echo "// changed" >> $(RELEASE_REJECTS)/eco/6_final.v
@@ -975,6 +997,108 @@ release-2.0:
 	$(MAKE) --no-print-directory release-compare
 	@echo "$$(date -u +%FT%TZ) release 2.0: sign-off, own checks, views and the 1.x comparison passed" >> $(COMPACT_OUT)/STATUS.txt
 	@echo "release 2.0: sign-off with the release bars, 7 own checks, the views and the 1.x comparison passed"
+
+# ---------------------------------------------------------------------------------------------------
+# Release 2.1: the power variant on the compact outline, built by the stages above with VARIANT=power from
+# the RTL of design_power.json, and the rebuilt layouts of releases 1.0, 1.1 and 2.0 against their files
+
+.PHONY: power-spares-check power-spares-check-rejects power-spare-table power-split power-split-rejects \
+        release-2.1
+
+POWER_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/power
+POWER_OUT := $(FLOW_OUT)/power
+POWER_SPARES ?= eco/spare_cells_power.txt
+
+# The committed table of spares as the power flow placed them must equal the table of its layout
+power-spares-check:
+	@mkdir -p $(POWER_OUT)
+	python3 eco/spare_table.py $(POWER_RESULTS)/6_final.def --output $(POWER_OUT)/spare_cells.txt
+	@if cmp -s $(POWER_OUT)/spare_cells.txt $(POWER_SPARES); then \
+	    echo "power-spares-check: $(POWER_SPARES) equals the table of the layout, $$(grep -c '^spare_' $(POWER_SPARES)) spares"; \
+	else \
+	    diff $(POWER_SPARES) $(POWER_OUT)/spare_cells.txt | head -5; \
+	    echo "power-spares-check: FAIL, $(POWER_SPARES) differs from the table of the layout"; exit 1; \
+	fi
+
+# Run the check on a copy of the table without its last spare, which it must refuse
+power-spares-check-rejects:
+	@mkdir -p $(POWER_OUT)/rejects
+	sed '$$d' $(POWER_SPARES) > $(POWER_OUT)/rejects/spare_cells.txt
+	@if $(MAKE) --no-print-directory power-spares-check POWER_SPARES=$(POWER_OUT)/rejects/spare_cells.txt; then \
+	    echo "power-spares-check-rejects: the check passed a table without a spare"; exit 1; \
+	else \
+	    echo "power-spares-check-rejects: the table without a spare was refused, as it must be"; \
+	fi
+
+# Copy the table of spares as placed into the repository (by hand, after the power layout changes)
+power-spare-table:
+	python3 eco/spare_table.py $(POWER_RESULTS)/6_final.def --output $(POWER_SPARES)
+
+# Workload power of a sign-off run by class and unit. The registers are priced again with their data
+# held, on the run's own layout, parasitics and activity, to part their clock pins from their data.
+POWER_SIGNOFF ?= build/signoff/release_2_1
+POWER_SPLIT_OUT ?= $(VARIANT_OUT)/power_split
+POWER_SPLIT_TITLE ?= Workload power at TT of $(POWER_SIGNOFF)
+POWER_ESTIMATE = POWER_LIBS="$(PLATFORM_LIBS_TT) $(PLATFORM_MACRO_LIB)" POWER_LEFS="$(RC_LEFS)" \
+                 POWER_DB=$(POWER_SIGNOFF)/layout/final.def POWER_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+                 POWER_SDC=$(POWER_SIGNOFF)/power/ports.sdc POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+                 POWER_TABLE=$(POWER_SPLIT_OUT)/instances.tsv POWER_CLOCK_TABLE=$(POWER_SPLIT_OUT)/clock_only.tsv \
+                 openroad -exit -no_init -threads $(THREADS) flow/scripts/power_estimate.tcl
+
+power-split: $(PLATFORM_MK)
+	@mkdir -p $(POWER_SPLIT_OUT)
+	$(POWER_ESTIMATE) > $(POWER_SPLIT_OUT)/estimate.log 2>&1 || { tail -20 $(POWER_SPLIT_OUT)/estimate.log; exit 1; }
+	@grep '^power:' $(POWER_SPLIT_OUT)/estimate.log
+	python3 scripts/power_split.py $(POWER_SIGNOFF)/power/instances.tsv --clock-only $(POWER_SPLIT_OUT)/clock_only.tsv \
+	    --report $(POWER_SIGNOFF)/report.json --title "$(POWER_SPLIT_TITLE)" | tee $(POWER_SPLIT_OUT)/split.txt
+
+# Split a copy of the run's table without its rotators, which the comparison with the sign-off figures
+# must refuse
+power-split-rejects:
+	@mkdir -p $(POWER_SPLIT_OUT)/rejects
+	grep -v 'u_rotator' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_SPLIT_OUT)/rejects/instances.tsv
+	@if python3 scripts/power_split.py $(POWER_SPLIT_OUT)/rejects/instances.tsv \
+	    --clock-only $(POWER_SPLIT_OUT)/clock_only.tsv --report $(POWER_SIGNOFF)/report.json > /dev/null; then \
+	    echo "power-split-rejects: the split passed a table without the rotators"; exit 1; \
+	else \
+	    echo "power-split-rejects: the table without the rotators was refused, as it must be"; \
+	fi
+
+# The project's own checks on the power layout
+define power_checks
+$(MAKE) --no-print-directory check-cells VARIANT=power
+$(MAKE) --no-print-directory check-vt-share VARIANT=power
+$(MAKE) --no-print-directory scan-shift VARIANT=power
+$(MAKE) --no-print-directory fourstate VARIANT=power
+$(MAKE) --no-print-directory layer-rc-check VARIANT=power
+$(MAKE) --no-print-directory stage-guards VARIANT=power
+$(MAKE) --no-print-directory power-spares-check
+$(MAKE) --no-print-directory power-split VARIANT=power POWER_SIGNOFF=$(RELEASE_2_1_OUT)
+endef
+
+# Release 2.1: the power flow, its whole sign-off run with the release bars, the project's own checks,
+# the views and their check, then the layouts of releases 1.0, 1.1 and 2.0 rebuilt and compared
+RELEASE_2_1_OUT := build/signoff/release_2_1
+VIEWS_2_1_OUT := build/views_2_1
+
+# The power goal is on the pending list, so the whole run with the release bars cannot pass while it
+# stays there. The other steps run all the same, and the target fails at its end unless the verdict is
+# a pass.
+release-2.1:
+	$(MAKE) --no-print-directory final picture VARIANT=power
+	@echo "$$(date -u +%FT%TZ) release 2.1: whole run with the release bars started" >> $(POWER_OUT)/STATUS.txt
+	signoff run signoff/$(TOP)_power.toml --release -j $(RELEASE_CORES) --out $(RELEASE_2_1_OUT) || \
+	    echo "release 2.1: the whole run with the release bars did not pass"
+	$(power_checks)
+	$(MAKE) --no-print-directory views VARIANT=power VIEWS_FROM=$(POWER_RESULTS) VIEWS_OUT=$(VIEWS_2_1_OUT)
+	$(MAKE) --no-print-directory final VARIANT=compact
+	$(MAKE) --no-print-directory final eco VARIANT=base
+	$(MAKE) --no-print-directory release-compare
+	@echo "$$(date -u +%FT%TZ) release 2.1: own checks, views and the comparison of 1.0, 1.1 and 2.0 passed" >> $(POWER_OUT)/STATUS.txt
+	@echo "release 2.1: 8 own checks, the views and the comparison of 1.0, 1.1 and 2.0 passed"
+	@verdict=$$(python3 -c "import json; print(json.load(open('$(RELEASE_2_1_OUT)/report.json'))['verdict'])"); \
+	echo "release 2.1: sign-off verdict with the release bars: $$verdict"; \
+	test "$$verdict" = PASS
 
 # ---------------------------------------------------------------------------------------------------
 # Congestion map of a variant's global routes, drawn from the route guides over the placed DEF

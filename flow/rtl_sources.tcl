@@ -1,10 +1,12 @@
 # RTL file list
 #
-# Prints the sources in the order of design.json, or the package first and the rest of rtl/ after it.
+# Prints the sources of a design file (design.json unless one is named) in its order, or the package
+# first and the rest of rtl/ after it.
 
-if {[file exists design.json]} {
+set design_file [expr {$argc > 0 ? [lindex $argv 0] : "design.json"}]
+if {[file exists $design_file]} {
     package require json
-    set channel [open design.json]
+    set channel [open $design_file]
     set design [json::json2dict [read $channel]]
     close $channel
     puts [join [dict get $design files]]

@@ -31,6 +31,8 @@ step() {
 signoff_lane() {
   step signoff "sign-off of the design, bench, mutants and coverage" \
     make --no-print-directory ci-signoff SIGNOFF_CORES=$SIGNOFF_LANE_CORES
+  step signoff "sign-off of the power variant's design, bench, mutants and coverage" \
+    make --no-print-directory ci-signoff VARIANT=power SIGNOFF_CORES=$SIGNOFF_LANE_CORES
 }
 
 # Flow through global placement, then the checks that read its database
@@ -43,6 +45,11 @@ flow_lane() {
   step flow "early sign-off of the placed design" make --no-print-directory ci-early $cores
   step flow "compact layout through global placement and its checks" \
     make --no-print-directory ci-flow VARIANT=compact $cores
+  step flow "power variant through global placement and its checks" \
+    make --no-print-directory ci-flow VARIANT=power $cores
+  step flow "equivalence of the power variant's placed netlist with its RTL" \
+    make --no-print-directory ci-equivalence VARIANT=power $cores
+  step flow "four-state reset check of the power variant's RTL" make --no-print-directory fourstate VARIANT=power
 }
 
 start=$SECONDS
@@ -55,7 +62,7 @@ wait $signoff_pid $flow_pid
 # Count the steps, and fail where a lane recorded fewer than it runs
 passed=$(grep -c '^passed ' "$results")
 failed=$(grep -c '^FAILED ' "$results")
-expected=6
+expected=10
 if ((passed + failed != expected)); then
   echo "ci: $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))

@@ -1,13 +1,6 @@
-# Echo canceller sign-off settings shared by release 1.0 and its ECO
+# Echo canceller sign-off settings shared by every release
 
-design = "design.json"
 patience = 3
-
-[vars]
-synthesis = "build/flow/synth"
-
-[files]
-synth = "$synthesis/echo_canceller.v"
 
 # Functional mode, scan enable held low
 [[mode]]

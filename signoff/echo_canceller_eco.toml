@@ -1,6 +1,6 @@
 # Echo canceller release 1.1 sign-off configuration
 
-include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
+include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml", "signoff/echo_canceller.frozen_rtl.toml"]
 
 [vars]
 start = "build/flow/results/asap7/echo_canceller/base"

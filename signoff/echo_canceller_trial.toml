@@ -1,6 +1,6 @@
 # Echo canceller metal-only trial on release 1.1, not released
 
-include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
+include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml", "signoff/echo_canceller.frozen_rtl.toml"]
 
 [vars]
 start = "build/flow/results/asap7/echo_canceller/eco"

@@ -25,6 +25,17 @@ if {[env_var_equals GRT_REPAIR_SETUP 1]} {
     detailed_placement
     global_route -end_incremental
 }
+
+# Give the setup slack beyond the margin back as power, where a variant asks for it, then mend slews
+# and loads of the smaller drivers. Hold is repaired after it.
+if {[env_var_exists_and_non_empty POWER_RECOVERY_THRESHOLDS]} {
+    estimate_parasitics -global_routing
+    source [file join [file dirname [info script]] power_recovery.tcl]
+    repair_design_helper
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
 estimate_parasitics -global_routing
 flow_repair_missed_hold
 global_route -start_incremental
