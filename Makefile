@@ -378,6 +378,7 @@ clean-flow:
 
 include tools/equivalence.mk
 include tools/power.mk
+include tools/glitch.mk
 
 SIGNOFF_CONFIG_power := signoff/echo_canceller_power.toml
 SIGNOFF_CONFIG := $(or $(SIGNOFF_CONFIG_$(VARIANT)),signoff/echo_canceller.toml)
