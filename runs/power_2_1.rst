@@ -127,3 +127,11 @@ Whole block         42,927,239    65,066,815    1.516       6.05      52.447
 Most of the added energy is in the full adders of both units. The router's own replay of the workload
 with delays gives 1.9, 1.7 and 7.0 mW. Glitch power is left out of the goal, as the sign-off figure
 leaves it out. It was measured on release 2.0 only.
+
+The measurement has limits. It counts only the pulses that the simulator passes, every counted toggle
+is charged a full swing, and the delays are those of one corner with the coupling capacitance taken to
+ground. The internal power is scaled from the driving cell alone, which the router's figure exceeds by
+30 to 50%. One seed and one window were run. The timed run also made 70,232 transitions to an unknown
+value on 289 nets of the transmit history, none in the rotators or filters, which were neither priced
+nor traced. ``make glitch GLITCH_RELEASE=build/signoff/release_2_0`` repeats it after ``make
+release-2.0``, and a second run through make in a scratch copy gave the same SDF, VCDs and tables.
