@@ -53,3 +53,21 @@ echo_canceller_eco,setup_slack_ns,0.010781
 echo_canceller_eco,synth_cells,61665
 echo_canceller_eco,timed_endpoints,43687
 echo_canceller_eco,wire_length_um,384590
+echo_canceller_power,bench_echo_reduction_db,28.8
+echo_canceller_power,bench_latency_cycles,4
+echo_canceller_power,bench_phase_loop_cycles,10
+echo_canceller_power,bench_symbols_per_cycle,4
+echo_canceller_power,bench_tracked_frequency_error_pct,-0.16
+echo_canceller_power,cell_area_um2,8804.42
+echo_canceller_power,core_area_um2,13105.7
+echo_canceller_power,die_area_um2,22273.6
+echo_canceller_power,excepted_endpoints,19898
+echo_canceller_power,exceptions,9
+echo_canceller_power,hold_slack_ns,0.0151
+echo_canceller_power,max_delays_ns,15
+echo_canceller_power,period_ns,1
+echo_canceller_power,power_mw,75.4063
+echo_canceller_power,setup_slack_ns,0.029193
+echo_canceller_power,synth_cells,63135
+echo_canceller_power,timed_endpoints,43807
+echo_canceller_power,wire_length_um,381809
