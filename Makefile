@@ -593,11 +593,17 @@ views-check-rejects:
 
 # Compare a few port arcs of each mode's models at SS (setup) and FF (hold) with the block's own timing,
 # on the views' netlist, parasitics and constraints
-VIEWS_ARCS := $(VIEWS_WORK)/arcs
-VIEWS_ARCS_ROWS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,ss ff,$(VIEWS_ARCS)/$(mode)_$(corner).rows))
+# VIEWS_ARCS_PORTS = all compares every port that the constraints time, in place of the probe ports, and
+# VIEWS_ARCS_DELAYS names the corners and path delays: setup at SS and hold at FF unless told.
+VIEWS_ARCS_PORTS ?= probes
+VIEWS_ARCS_DELAYS ?= ss_max ff_min
+VIEWS_ARCS := $(VIEWS_WORK)/arcs_$(VIEWS_ARCS_PORTS)
+VIEWS_ARCS_ROWS := $(foreach mode,$(VIEWS_MODES),$(foreach run,$(VIEWS_ARCS_DELAYS),$(VIEWS_ARCS)/$(mode)_$(run).rows))
 arcs_mode = $(word 1,$(subst _, ,$*))
 arcs_corner = $(word 2,$(subst _, ,$*))
-VIEWS_ARCS_RUN = ARCS_TOP=$(TOP) ARCS_MODE=$(arcs_mode) ARCS_CORNER=$(arcs_corner) ARCS_NETLIST=$(VIEWS_OUT)/$(TOP).v \
+arcs_delay = $(word 3,$(subst _, ,$*))
+VIEWS_ARCS_RUN = ARCS_TOP=$(TOP) ARCS_MODE=$(arcs_mode) ARCS_CORNER=$(arcs_corner) ARCS_DELAY=$(arcs_delay) \
+                 ARCS_PORTS=$(VIEWS_ARCS_PORTS) ARCS_NETLIST=$(VIEWS_OUT)/$(TOP).v \
                  ARCS_LIBS="$(VIEWS_LIBS_$(arcs_corner)) $(PLATFORM_MACRO_LIB)" ARCS_BLOCK=$(VIEWS_ARCS)/$*.block \
                  sta -no_init -no_splash -threads 4 -exit flow/scripts/views_arcs.tcl
 
@@ -613,7 +619,7 @@ $(VIEWS_ARCS)/%.block: $(VIEWS_FILES) flow/scripts/views_arcs.tcl
 	$(VIEWS_ARCS_RUN) > $(VIEWS_ARCS)/$*_block.log 2>&1 || { tail -20 $(VIEWS_ARCS)/$*_block.log; exit 1; }
 
 $(VIEWS_ARCS)/%.rows: $(VIEWS_ARCS)/%.block
-	ARCS_SIDE=model ARCS_MODEL=$(VIEWS_OUT)/$(TOP)_$*.lib ARCS_ROWS=$@ \
+	ARCS_SIDE=model ARCS_MODEL=$(VIEWS_OUT)/$(TOP)_$(arcs_mode)_$(arcs_corner).lib ARCS_ROWS=$@ \
 	$(VIEWS_ARCS_RUN) > $(VIEWS_ARCS)/$*_model.log 2>&1 || { tail -20 $(VIEWS_ARCS)/$*_model.log; exit 1; }
 
 # ---------------------------------------------------------------------------------------------------

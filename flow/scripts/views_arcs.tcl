@@ -4,20 +4,35 @@ set top $::env(ARCS_TOP)
 set side $::env(ARCS_SIDE)
 set mode $::env(ARCS_MODE)
 set corner $::env(ARCS_CORNER)
-set delay [dict get {ss max ff min} $corner]
+
+# Take max paths at SS and min paths at FF, unless ARCS_DELAY names them, as it must at TT
+if {[info exists ::env(ARCS_DELAY)]} {
+    set delay $::env(ARCS_DELAY)
+} else {
+    set delay [dict get {ss max ff min} $corner]
+}
+
+# Compare the probe ports, or with ARCS_PORTS=all every port that the block's constraints time, or the
+# ports and clocks that ARCS_PORTS lists in pairs. For all ports the block session finds the ports and
+# their clocks, and the model session takes them from it.
+set ports [expr {[info exists ::env(ARCS_PORTS)] ? $::env(ARCS_PORTS) : "probes"}]
 set probes {rx_valid dsp_clk out_valid dsp_clk ahb_addr[2] hclk ahb_rdata[0] hclk scan_in[0] dsp_clk scan_out[0] dsp_clk}
 if {$mode eq "shift"} {
     lappend probes scan_en dsp_clk
 }
-puts "views-arcs: $side, $mode mode, $corner corner, $delay paths"
+if {$ports ni {probes all}} {
+    set probes $ports
+}
+puts "views-arcs: $side, $mode mode, $corner corner, $delay paths, [expr {$ports in {probes all} ? $ports : "listed"}] ports"
 
 proc ps {seconds} {
     expr {$seconds * 1e12}
 }
 
 # Find the worst path of one port to or from its clock. An input can have delays on both clocks, and
-# only the path launched by its own clock is compared. An output is compared on paths from registers,
-# not on those that come straight from an input.
+# only the path launched by its own clock is compared. An input is compared on paths to registers and
+# an output on paths from registers, because a path from an input straight to an output is a
+# combinational arc of the model.
 proc worst_path {port clock delay} {
     set input [expr {[get_property [get_ports $port] direction] eq "input"}]
     if {$input} {
@@ -25,14 +40,26 @@ proc worst_path {port clock delay} {
                        -group_path_count 200 -endpoint_path_count 2 -sort_by_slack]
     } else {
         set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay $delay \
-                       -endpoint_path_count 20]
+                       -group_path_count 200 -endpoint_path_count 200]
     }
     foreach path_end $paths {
         if {[$path_end is_unconstrained] || [get_name [get_property $path_end startpoint_clock]] ne $clock} {
             continue
         }
-        if {$input || ![[get_property $path_end startpoint] is_top_level_port]} {
+        set far_end [get_property $path_end [expr {$input ? "endpoint" : "startpoint"}]]
+        if {![$far_end is_top_level_port]} {
             return [list $path_end [expr {[$path_end is_path_delay] || [[lindex $paths 0] is_path_delay]}]]
+        }
+    }
+
+    # Look again from the registers alone, because paths from the bus inputs can fill the list of an
+    # output such as ahb_readyout
+    set registers [all_registers -clock $clock -clock_pins]
+    if {!$input && [llength $registers]} {
+        foreach path_end [find_timing_paths -from $registers -to [get_ports $port] -path_delay $delay] {
+            if {![$path_end is_unconstrained]} {
+                return [list $path_end [$path_end is_path_delay]]
+            }
         }
     }
     error "no constrained $delay path for $port on $clock"
@@ -43,7 +70,14 @@ proc worst_path {port clock delay} {
 proc port_figures {probes delay} {
     set figures {}
     foreach {port clock} $probes {
-        lassign [worst_path $port $clock $delay] path_end exception
+        if {[catch {worst_path $port $clock $delay} found]} {
+            if {$::ports ne "all"} {
+                error $found
+            }
+            puts "views-arcs: skipped, $found"
+            continue
+        }
+        lassign $found path_end exception
         set arrival [ps [$path_end data_arrival_time]]
         if {[get_property [get_ports $port] direction] eq "input"} {
             set start [ps [[[$path_end path] start_path] arrival]]
@@ -55,9 +89,9 @@ proc port_figures {probes delay} {
             } else {
                 set figure [expr {$capture + $margin - $data}]
             }
-            dict set figures $port [list $figure $data $capture $margin $exception]
+            dict set figures [list $port $clock] [list $figure $data $capture $margin $exception]
         } else {
-            dict set figures $port [list $arrival 0 0 0 $exception]
+            dict set figures [list $port $clock] [list $arrival 0 0 0 $exception]
         }
     }
     return $figures
@@ -113,15 +147,54 @@ if {$side eq "block"} {
     set_propagated_clock [all_clocks]
     report_worst_slack -$delay
 
+    # List every port with the clock of each of its delays, as the constraints set them
+    if {$ports eq "all"} {
+        set written [file rootname $::env(ARCS_BLOCK)]_constraints.sdc
+        write_sdc -no_timestamp $written
+        set channel [open $written]
+        set clocks {}
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* \[get_ports \{(\S+)\}\]$} \
+                     $line -> clock port]} {
+                dict set clocks $port $clock {}
+            }
+        }
+        close $channel
+        set probes {}
+        foreach port [lsort -dictionary [dict keys $clocks]] {
+            foreach clock [dict keys [dict get $clocks $port]] {
+                lappend probes $port $clock
+            }
+        }
+        set untimed {}
+        foreach port [get_ports *] {
+            if {![dict exists $clocks [get_full_name $port]]} {
+                lappend untimed [get_full_name $port]
+            }
+        }
+        puts "views-arcs: [dict size $clocks] ports with [expr {[llength $probes] / 2}] port clocks, none on $untimed"
+    }
+
     # Time the ports with the constraints' derates, then without them
     set derated [list ports [port_figures $probes $delay] insertion [insertion $delay]]
+    if {$ports eq "all"} {
+        set probes [concat {*}[dict keys [dict get $derated ports]]]
+    }
     unset_timing_derate
     set nominal [list ports [port_figures $probes $delay] insertion [insertion $delay]]
     set channel [open $::env(ARCS_BLOCK) w]
-    puts $channel [list derated $derated nominal $nominal]
+    puts $channel [list derated $derated nominal $nominal probes $probes]
     close $channel
     puts "views-arcs: block figures written to $::env(ARCS_BLOCK)"
     exit 0
+}
+
+# Take the block's own list of ports
+set channel [open $::env(ARCS_BLOCK)]
+set block [read $channel]
+close $channel
+if {$ports eq "all"} {
+    set probes [dict get $block probes]
 }
 
 # Place the model alone in a wrapper with the block's ports
@@ -149,9 +222,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 foreach {port clock} $probes {
     if {[get_property [get_ports $port] direction] eq "input"} {
-        set_input_delay -clock $clock 0 [get_ports $port]
+        set_input_delay -clock $clock 0 -add_delay [get_ports $port]
     } else {
-        set_output_delay -clock $clock 0 [get_ports $port]
+        set_output_delay -clock $clock 0 -add_delay [get_ports $port]
     }
 }
 
@@ -193,32 +266,43 @@ unset_timing_derate
 # Compare each port's arc with the block's own figure, both counted from the block's pins by taking off
 # the port drivers' delays that the wrapper shows. A setup or hold arc, or a late clock-to-output, is
 # tighter than the block where it is larger, and an early clock-to-output where it is smaller.
-set channel [open $::env(ARCS_BLOCK)]
-set block [read $channel]
-close $channel
 proc verdict {difference} {
     expr {abs($difference) < 1.0 ? "same" : $difference > 0 ? "tighter" : "looser"}
 }
 set rows {}
 foreach {port clock} $probes {
+    set key [list $port $clock]
     set clock_pin [get_pins u_block/$clock]
-    lassign [dict get $model_figures $port] figure data capture margin
     set sign 1
     if {[get_property [get_ports $port] direction] eq "input"} {
         set check [expr {$delay eq "max" ? "setup" : "hold"}]
-        set drive [expr {$delay eq "max" ? $capture - $data : $data - $capture}]
-        set arc $margin
-        set at_top [lindex [dict get $top_figures $port] 3]
     } else {
         set check [expr {$delay eq "max" ? "clock to output, late" : "clock to output, early"}]
         set sign [expr {$delay eq "max" ? 1 : -1}]
+    }
+    if {[llength [lsearch -all -exact $probes $port]] > 1} {
+        append check " to $clock"
+    }
+
+    # Keep a port that the block times and the model does not, with no figures
+    if {![dict exists $model_figures $key]} {
+        lappend rows [list $mode $corner $port $check "" "" "" "" "" missing no]
+        continue
+    }
+
+    lassign [dict get $model_figures $key] figure data capture margin
+    if {[get_property [get_ports $port] direction] eq "input"} {
+        set drive [expr {$delay eq "max" ? $capture - $data : $data - $capture}]
+        set arc $margin
+        set at_top [lindex [dict get $top_figures $key] 3]
+    } else {
         set drive [expr {-[clock_arrival $clock_pin $delay]}]
         set arc [expr {$figure + $drive}]
-        set at_top [expr {[lindex [dict get $top_figures $port] 0] - [dict get $top_clock $clock]}]
+        set at_top [expr {[lindex [dict get $top_figures $key] 0] - [dict get $top_clock $clock]}]
     }
-    set derated [expr {[lindex [dict get $block derated ports $port] 0] + $drive}]
-    set nominal [expr {[lindex [dict get $block nominal ports $port] 0] + $drive}]
-    set exception [expr {[lindex [dict get $block derated ports $port] 4] ? "yes" : "no"}]
+    set derated [expr {[lindex [dict get $block derated ports $key] 0] + $drive}]
+    set nominal [expr {[lindex [dict get $block nominal ports $key] 0] + $drive}]
+    set exception [expr {[lindex [dict get $block derated ports $key] 4] ? "yes" : "no"}]
     set difference [expr {$arc - $derated}]
     lappend rows [list $mode $corner $port $check $arc $at_top $derated $nominal $difference \
                       [verdict [expr {$sign * $difference}]] $exception]
