@@ -79,7 +79,7 @@ Releases 1.0 and 1.1
 --------------------
 
 The run then built the base flow and the ECO stage in the same build folder, as ``make final eco``
-does, and compared their files with the sha256 of runs 20 and 23 (tests/cases/releases_1_x.sha256)::
+does, and compared their files with the sha256 of runs 20 and 23 (tests/cases/releases_1_x.sha256, since renamed tests/cases/releases.sha256)::
 
     compare_releases: base/6_final.def: equal (2ff9cd5164bdf47a)
     compare_releases: base/6_final.v: equal (7f2252c56531d29b)
