@@ -325,7 +325,10 @@ flow-gate: $(VARIANT_OUT)/global_place.done
 	done
 	@echo "$$(date -u +%FT%TZ) flow-gate: passed on $(GATE_DB)" >> $(STATUS)
 
-CHECK_RUN = CORE_UTILIZATION_TARGET=$(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' $(FLOW_CONFIG)) \
+# The power variant takes its starting utilization from the compact set-up, which its own file includes
+CHECK_UTILIZATION = $(lastword $(shell sed -n 's/^export CORE_UTILIZATION_TARGET = //p' flow/config.mk \
+                        $(if $(filter power,$(VARIANT)),flow/compact.mk) $(FLOW_CONFIG)))
+CHECK_RUN = CORE_UTILIZATION_TARGET=$(CHECK_UTILIZATION) \
             $(PNR_RUN) tests/flow/check_floorplan.tcl
 
 check-floorplan:
