@@ -380,6 +380,110 @@ What the chip changes for 2.0
   budgets and the register map are unchanged.
 * Budget the chip's grid for the block's drop of 1.46% on VDD.
 
+Release 2.1
+-----------
+
+Release 2.1 lays out the power variant of the RTL, with 40 more clock gates (see the specification's
+section on release 2.1 clock gating), on the outline and floorplan of release 2.0. The figures come from
+the whole sign-off run of its release run (runs/release_2_1.rst), whose DEF and netlist are byte for byte
+those of the development build on which the record and the views were made.
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, the core, the SRAM band, every pin's position and layer, and the M9 straps are those of release
+2.0, and the DEF's pin section is equal line for line. The static drop is 1.46% (10.2 mV) on VDD and
+1.07% (7.5 mV) on VSS, at the same SRAMs as in 2.0.
+
+Clocks
+~~~~~~
+
+The gates of each group now stand behind the group gate, so the ``dsp_clk`` tree is deeper. Mean
+arrival at the registers, with the block's derates, in ps:
+
+=========  ======  ======  ======
+Clock      Corner  2.0     2.1
+=========  ======  ======  ======
+dsp_clk    SS      181.2   197.1
+dsp_clk    TT      140.7   152.6
+dsp_clk    FF      119.7   129.9
+hclk       SS      144.0   144.6
+hclk       TT      111.8   112.1
+hclk       FF      94.8    95.1
+=========  ======  ======  ======
+
+Balance the top's tree to these figures. The port registers lie within 29.9 ps of the mean on
+``dsp_clk``, where 2.0 had 12.6 ps, against the 50 ps bound of sign-off's clocks check in the
+functional mode.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+Worst slack in the whole sign-off run, in ps. The flow recovers power down to a 30 ps setup margin on the
+global routes and repairs hold to 18 ps.
+
+=====  ======  ========  ======
+Mode   Corner  Setup     Hold
+=====  ======  ========  ======
+func   SS      +29.2     +38.0
+func   TT      +138.6    +25.8
+func   FF      +179.0    +15.1
+shift  SS      +3664.6   +38.0
+shift  TT      +3738.6   +25.8
+shift  FF      +3779.0   +15.1
+=====  ======  ========  ======
+
+Power
+~~~~~
+
+The workload drew 75.4 mW at TT, 1.0 mW less than 2.0. The SRAMs' share is unchanged at 46.65 mW, an
+estimate. The standard cells drew 28.75 mW against 29.79 mW, short of the 26.8 mW that was asked, which
+stays open (runs/power_2_1.rst). By unit, in mW:
+
+===========================  ======  ======
+Unit                         2.0     2.1
+===========================  ======  ======
+Rotators                     7.031   6.822
+LMS update                   4.859   4.645
+Replica filters              3.489   3.597
+Phase loop                   3.182   3.272
+Port and pipeline registers  1.331   1.309
+Cancellers                   1.254   1.244
+Transmit history             0.641   0.494
+NCO                          0.589   0.466
+Tap products                 0.424   0.089
+Echo power                   0.393   0.344
+Control registers            0.209   0.089
+Clock tree                   3.516   3.322
+Clock gates                  0.050   0.145
+Repair buffers               1.753   1.741
+Hold cells                   0.270   0.357
+===========================  ======  ======
+
+The power of 16 copies falls by 16.6 mW in the chip. Glitch power is not in these figures. On 2.0 it was
+measured at about 6 mW for the whole block at TT (runs/power_2_1.rst).
+
+Spare cells
+~~~~~~~~~~~
+
+The flow places 81 clusters: 648 gates (0.94% of the 68,899 placed cells) and 81 tie cells, of the kinds
+and names of 1.1. eco/spare_cells_power.txt lists them as placed.
+
+Views
+~~~~~
+
+``make release-2.1`` writes the views into ``build/views_2_1``, and their check passed in both modes.
+runs/views_2_1.rst compares every port's arcs with the block's own timing and with 2.0.
+
+What the chip changes for 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Take the GDS, LEF, netlist, SPEF and the six timing models of 2.1 together. The outline, pins, straps,
+  constraints, port budgets and register map are those of 2.0.
+* Balance the top's clock tree to the longer insertion delay of ``dsp_clk`` (197.1 ps at SS and 129.9 ps
+  at FF).
+* Budget 75.4 mW per copy on the workload, and keep the glitch power above in the chip's margin.
+
 Flow results for the next blocks
 --------------------------------
 

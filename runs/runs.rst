@@ -41,6 +41,7 @@ run25t  final   +28.9     0       +40.6      +14.5      0         0    20,969   
 run25   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     compact RC table; SIGNOFF PASS
 run26   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     release 2.0, run 25 rebuilt; SIGNOFF PASS
 run27t  final   +38.4     0       +35.1      +16.4      0         0    20,969      67,632     run 25 with the SRAMs on two edges (trial)
+run28   final   +29.2     0       +38.0      +15.1      0         0    20,969      68,899     release 2.1 (c8b4aed); FAIL: power goal
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -65,3 +66,4 @@ The records:
 * views_2_0.rst: the timing views of run 25 in both modes, their check, and every arc that moved from 1.1 by more than 5 ps, traced.
 * release_2_0.rst, signoff_release_2_0_excerpt.txt and timing_release_2_0_excerpt.txt: run 26, the release run of 2.0 from a clean checkout, with the whole sign-off run at the release bars and the rebuilt layouts of 1.0 and 1.1.
 * flow_results_2_0.rst, layer_rc_check_run24.txt and stage_guards_run24.txt: the layer RC and stage guard tables of 1.x tested on run 24, the first compact run, and their refit for the compact layout.
+* release_2_1.rst, signoff_release_2_1_excerpt.txt, timing_release_2_1_excerpt.txt, views_2_1.rst, drc_windows_2_1.rst and layout_2_1.png: run 28, the release run of 2.1 from a clean checkout, with the whole sign-off run at the release bars, the own scripts, the views with every port's arcs, and the rebuilt layouts of 1.0, 1.1 and 2.0.

@@ -2,58 +2,58 @@
 
 The echo canceller removes the reflection of the hub's own transmit signal from one 4 GBd DP-QPSK subcarrier of the single-fiber coherent metro DSP. It keeps 8,192 cycles of transmit symbols in eight 256x64 SRAMs, builds the replica of each of two reflections with a 2x2 complex filter, rotates it by its tracked laser-difference phase and subtracts both replicas from the receive stream, four symbols per polarization per cycle. An LMS tap update and a decision-directed phase loop adapt each replica, and a 32-bit AHB-Lite slave sets delays and gains and reads back the state. The block runs at 1.0 GHz on ASAP7 and is placed 16 times in the chip.
 
-![Routed block, release 2.0](runs/layout_2_0.png)
+![Routed block, release 2.1](runs/layout_2_1.png)
 
 ## Releases
 
-Three layouts are released from the same frozen RTL and netlist. Each figure comes from that release's release run, a `make` target run from a clean checkout with an empty build folder, whose whole sign-off run with the release bars gave `SIGNOFF PASS`. Timing is the worst slack of both modes, with the derates and clock uncertainties of the specification.
+Four layouts are released. Releases 1.0 to 2.0 come from the same frozen RTL and netlist, and release 2.1 from its power variant. Each figure comes from that release's release run, a `make` target run from a clean checkout with an empty build folder. The whole sign-off runs with the release bars of 1.0, 1.1 and 2.0 gave `SIGNOFF PASS`. That of 2.1 did not, because its power goal is open (below). Timing is the worst slack of both modes, with the derates and clock uncertainties of the specification. Power is on the workload at TT, and the SRAMs' share is their typical Liberty view plus the 3 mW per SRAM that the limits add, so it is an estimate.
 
-| | Release 1.0 | Release 1.1 | Release 2.0 |
+| | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|
+| Release run, inputs | run 20, commit ecaaa08 (`make release`) | run 23, commit 46ad3f7 (`make release-1.1`) | run 26, commit af5e50d (`make release-2.0`) | run 28, commit c8b4aed (`make release-2.1`) |
+| Layout | flow at 52% | 1.0 with an ECO: 670 delay cells, 80 spare clusters | compact flow at 65%, spares placed by the flow | 2.0's outline, RTL with 40 more clock gates, power recovery in the flow |
+| Die | 211.68 x 133.92 um | 211.68 x 133.92 um | 187.49 x 118.80 um | 187.49 x 118.80 um |
+| Die area | 28,348 um2 | 28,348 um2 | 22,274 um2 (-21.4%) | 22,274 um2 |
+| Placed cells | 63,681 | 65,071 | 65,992 | 68,899 |
+| Setup at SS / TT / FF | +11.1 / +139.1 / +179.0 ps | +10.8 / +139.1 / +179.0 ps | +30.9 / +138.3 / +177.8 ps | +29.2 / +138.6 / +179.0 ps |
+| Hold at SS / TT / FF | +21.6 / +13.3 / +6.9 ps | +29.4 / +19.6 / +12.9 ps | +40.2 / +26.2 / +16.2 ps | +38.0 / +25.8 / +15.1 ps |
+| Power in all | 77.1 mW | 77.2 mW | 76.4 mW | 75.4 mW |
+| SRAMs / standard cells | 46.65 / 30.46 mW | 46.65 / 30.53 mW | 46.65 / 29.79 mW | 46.65 / 28.75 mW |
+| Static drop, VDD / VSS | 1.23% / 1.28% | 1.23% / 1.28% | 1.46% / 1.07% | 1.46% / 1.07% |
+| Sign-off verdict, release bars | PASS | PASS | PASS | FAIL, the power goal alone (OPEN without the release bars) |
+| Records | runs/release_1_0.rst | runs/release_1_1.rst | runs/release_2_0.rst | runs/release_2_1.rst |
+
+## Targets and results of release 2.1
+
+The figures come from the release run of 2.1 (run 28): `make release-2.1 THREADS=8 RELEASE_CORES=8` from a clean checkout of commit c8b4aed with an empty build folder (runs/release_2_1.rst). The targets of 2.0 hold, and its results are in runs/release_2_0.rst.
+
+| Target | Asked | Measured | Source |
 |---|---|---|---|
-| Release run, inputs | run 20, commit ecaaa08 (`make release`) | run 23, commit 46ad3f7 (`make release-1.1`) | run 26, commit af5e50d (`make release-2.0`) |
-| Layout | flow at 52% | 1.0 with an ECO: 670 delay cells, 80 spare clusters | compact flow at 65%, spares placed by the flow |
-| Die | 211.68 x 133.92 um | 211.68 x 133.92 um | 187.49 x 118.80 um |
-| Die area | 28,348 um2 | 28,348 um2 | 22,274 um2 (-21.4%) |
-| Placed cells | 63,681 | 65,071 | 65,992 |
-| Setup at SS / TT / FF | +11.1 / +139.1 / +179.0 ps | +10.8 / +139.1 / +179.0 ps | +30.9 / +138.3 / +177.8 ps |
-| Hold at SS / TT / FF | +21.6 / +13.3 / +6.9 ps | +29.4 / +19.6 / +12.9 ps | +40.2 / +26.2 / +16.2 ps |
-| Power on the workload, TT | 77.1 mW | 77.2 mW | 76.4 mW |
-| Static drop, VDD / VSS | 1.23% / 1.28% | 1.23% / 1.28% | 1.46% / 1.07% |
-| Records | runs/release_1_0.rst | runs/release_1_1.rst | runs/release_2_0.rst |
-
-## Targets and results of release 2.0
-
-The figures come from the release run of 2.0 (run 26): `make release-2.0 THREADS=8 RELEASE_CORES=14` from a clean checkout of commit af5e50d with an empty build folder. It built the compact layout, passed its whole sign-off run with the release bars, the project's own scripts and the views check in both modes, then rebuilt the layouts of 1.0 and 1.1 and found them byte for byte as released (runs/release_2_0.rst). Its layout is byte for byte that of run 25. The SRAM's Liberty view is typical only, so every figure that rests on it (SRAM timing and power) is an estimate.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| dsp_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 ns met; since 1.1: at least +10 ps | +30.9 ps | sign-off, release run |
-| Hold at SS, TT and FF in both modes, 8 ps uncertainty | met; since 1.1: at least +12 ps | +40.2 ps (SS), +26.2 ps (TT), +16.2 ps (FF) | sign-off, release run |
-| hclk, 4.0 ns, 100 ps uncertainty | met | met in both modes at every corner | sign-off, release run |
-| Scan shift mode, 10 ns | met | setup +3.66 ns, hold +16.2 ps | sign-off, release run |
-| Outline | 1.6:1, 65% starting utilization, die at most 22,300 um2 | die 187.49 x 118.80 um (22,274 um2), core 183.17 x 114.48 um, start 65.6% | sign-off goals, release run |
-| Spare gates | about 1% of placed cells, spread over the standard-cell area | 624 in 78 clusters (0.95%), 78 tie cells | `make compact-spares-check`, release run |
-| Throughput | 4 symbols per polarization per cycle | 4.0 | testbench workload run, release run |
-| Receive to output latency | at most 5 cycles | 4 | testbench, every run |
-| Residual to rotated replica | at most 14 cycles | 10 | testbench, every run |
-| Echo reduction after convergence | at least 20 dB | 28.8 dB | testbench convergence run, release run |
-| Static IR drop, 3 mW per SRAM added to its Liberty power | at most 2% per rail | 1.46% (10.2 mV) on VDD, 1.07% on VSS | sign-off, release run |
-| SLVT share of instances | at most 28% | 11.1% | project script, release run |
-| Layer RC table of the compact layout | capacitance within 5%, resistance within 10% on every routing layer | capacitance -4.0 to +0.0%, resistance -3.8 to -0.4% (M2 to M7), placement -2.4% | `make layer-rc-check VARIANT=compact`, release run |
-| Stage guards of the compact layout | each stage at or above its guard | all nine met | `make stage-guards VARIANT=compact`, release run |
-| Size | about 50,000 placed instances (planned) | 61,665 synthesized cells, 65,992 placed cells | sign-off, release run |
-| DRC, LVS, routing | clean | 0 violations outside the stock rules, every pin traced | sign-off, release run |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off, release run |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 18 of 20 | sign-off, release run |
-| Hand-off views | both modes at SS, TT and FF | six models, three SPEF, LEF, GDS, netlist, two SDC; check passed in both modes | `make release-2.0`, release run |
-| Releases 1.0 and 1.1 | rebuilt byte for byte | DEF and netlist of 1.0, DEF, netlist and database of 1.1 equal to runs 20 and 23 | `make release-compare`, release run |
+| Standard-cell power on the workload at TT | at most 26.8 mW (`power_mw` at most 73.4) | 28.75 mW (75.41 mW), 1.04 mW below 2.0. Open, on signoff/pending | sign-off, release run, and `make power-split` |
+| dsp_clk setup at SS in the functional mode | at least +10 ps | +29.2 ps | sign-off, release run |
+| Hold at SS, TT and FF in both modes | at least +12 ps | +38.0 ps (SS), +25.8 ps (TT), +15.1 ps (FF) | sign-off, release run |
+| hclk and scan shift | met | met; shift setup +3.66 ns | sign-off, release run |
+| Outline and pins | 2.0's, die at most 22,300 um2 | 22,274 um2, the pin section of the DEF equal to 2.0's | sign-off goals, release run |
+| Spare gates | about 1%, placed by the flow | 648 in 81 clusters (0.94%), 81 tie cells | `make power-spares-check`, release run |
+| Static IR drop | at most 2% per rail | 1.46% on VDD, 1.07% on VSS | sign-off, release run |
+| SLVT share | at most 28% | 10.5% | project script, release run |
+| Testbench, coverage, mutants | locked bench passes; 90%; 26 of 30 and 14 of 20 | 12 runs pass; 100% of lines and branches; 28 of 30 and 19 of 20 | sign-off, release run |
+| Equivalence of netlist and RTL | proved | placed netlist equal to the variant's RTL; sign-off's equiv passed | `make ci-equivalence VARIANT=power`, sign-off |
+| Throughput, latency, phase loop, echo reduction | as in the specification | 4.0, 4, 10 cycles, 28.8 dB | testbench, release run |
+| Hand-off views | both modes at SS, TT and FF | check passed in both modes | `make release-2.1`, release run |
+| Releases 1.0, 1.1 and 2.0 | rebuilt byte for byte | all seven files equal to runs 20, 23 and 26 | `make release-compare`, release run |
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL (frozen at commit 29d2b98), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1 and 2.0 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. The layer RC table and the stage guards of 1.x met their first independent test on run 24 of the compact outline, but for the placement estimate, whose cause was found before the compact layout got tables of its own (runs/flow_results_2_0.rst). Release 2.0's margins come from its flow, with no ECO, and its release run rebuilt the layouts of 1.0 and 1.1 byte for byte. CI (`bash .ci/run`, with an empty HOME) passed all six steps, the compact layout through global placement among them, in 16 minutes 4 seconds on a clean clone of commit 0878a31.
+Closed: the specification, the frozen RTL (commit 29d2b98) and its power variant in rtl/power/ (release 2.1), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1, 2.0 and 2.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. Release 2.0's margins come from its flow, with no ECO. Release 2.1's release run rebuilt the layouts of 1.0, 1.1 and 2.0 byte for byte, and its whole sign-off run failed only on the power goal, which is on signoff/pending. CI (`bash .ci/run`, with an empty HOME) runs ten steps, the power variant's function sign-off, flow, equivalence and four-state check among them (its last run is named in runs/release_2_1.rst).
 
 Open:
 
+* Release 2.1's standard cells draw 28.75 mW on the workload, against the 26.8 mW asked, after three attempts (runs/power_2_1.rst). Clock gating saved about 0.97 mW, the flow's power recovery 0.066 mW, and other clock tree buffers and workload-priced placement nothing. The rest is datapath switching and registers that load in nearly every cycle. The goal stays on signoff/pending, so release 2.1 is not signed off with the release bars. The scratch settings of the workload-priced trial are not committed.
+* Glitch power is not in any sign-off figure. On release 2.0 it adds about 1.5 mW in the rotators, 1.65 mW in the filters and 6 mW in the block at TT, from one window of the workload at one corner (runs/power_2_1.rst). It was not measured on 2.1.
+* The RTL of the power variant was not proved equal to the frozen RTL: the equivalence checker found no partners for the gated registers. Its outputs were compared value for value with the frozen RTL's in all 12 testbench runs. Its placed netlist was proved equal to its own RTL.
+* From the review of the clock gating (doc/design_review.rst): at a large frequency offset the NCO and phasor gates stay open (F6), scan capture cannot find a stuck-at-1 fault on a compared enable (F7), and in four-state simulation a phasor stage can hold X for a few cycles after a short power-up reset, with no output affected (F4).
+* In release 2.1 the port registers lie within 29.9 ps of the mean ``dsp_clk`` arrival (12.6 ps in 2.0), against the 50 ps bound of sign-off's clocks check, since the nested gates deepen the tree.
 * The planned size of about 50,000 placed instances is missed by about a quarter at two taps per group, the smallest allowed (runs/first_synthesis.rst). The specification gives the corrected size.
 * Release 1.1's hold at FF (+12.9 ps) and setup at SS (+10.8 ps) are within 1 ps of its targets. Release 2.0 has +16.2 and +30.9 ps. No flat timing of the block inside the chip was run, so the 4 to 6 ps that it can lose rest on the kit's notes.
 * In release 1.1, setup at SS lost 0.34 ps in the ECO on a path whose nets the stage did not reroute. The cause was not traced beyond the 98 nets that the router rerouted beside the changed ones.
@@ -63,13 +63,22 @@ Open:
 * Release 2.0's drop on VDD rose to 1.46% from 1.23%, since the smaller die carries nine straps of each net where 1.x has ten, which leaves the chip 0.54% on VDD.
 * The SRAM has typical-only Liberty views, so SRAM timing (derated by 10%), SRAM power and the drop that rests on it are estimates.
 * Four mutant survivors, all clock gates (93 of the default draw, 3, 15 and 102 of seed 1), are equal in function by reasoning alone, without a proof.
-* DRC ran on part of the die's windows only: 173 of 308 of release 1.0 over seven draws, one draw of release 1.1, and 113 of 228 of release 2.0 over four draws (runs/drc_windows_2_0.rst). The SRAMs are black boxes in DRC and LVS.
+* DRC ran on part of the die's windows only: 173 of 308 of release 1.0 over seven draws, one draw of release 1.1, 113 of 228 of release 2.0 over four draws (runs/drc_windows_2_0.rst) and 100 of 228 of release 2.1 over three (runs/drc_windows_2_1.rst). The SRAMs are black boxes in DRC and LVS.
 * The models leave out the `-through`/`-to` exceptions between the clocks, and their clock-to-output arcs hold no derates. The three SPEF files are the same, because ASAP7 has one set of extraction rules. The arcs of 2.0 differ from 1.1's on the scan and bus ports (runs/views_2_0.rst).
-* The metal-only trial of 1.1 changes M1 by the lower enclosure of each new VIA12, because the cells' pins lie on M1 (runs/metal_trial_1_1.rst). No metal-only trial or frozen check was run on 2.0.
+* The metal-only trial of 1.1 changes M1 by the lower enclosure of each new VIA12, because the cells' pins lie on M1 (runs/metal_trial_1_1.rst). No metal-only trial or frozen check was run on 2.0 or 2.1.
 * `hresetn` reaches `ahb_readyout` and `ahb_resp` through logic alone.
 * The records of runs 0 to 17 name commits of the project's earlier history, which this repository does not hold (runs/runs.rst).
 
 From the RTL freeze on, an RTL change needs a reason from a report, a review or a failing test. runs/runs.rst lists every layout run, and runs/ holds the record of each run that decided something.
+
+## Release 2.1
+
+Release 2.1 is the power variant's layout of the release run of 2.1 (run 28), built from the inputs of commit c8b4aed and recorded in runs/release_2_1.rst.
+
+* What changed and why: each milliwatt of the block counts 16 times in the chip. The power analysis of 2.0 (runs/power_2_0.rst) found 9.5 mW in the registers' clock pins and the clock tree, of which 1.16 mW lay in registers that hold their value. The power variant of the RTL (design_power.json, with the changed modules in rtl/power/) gates those registers with 40 more clock gates, and leaves every output equal in every cycle. The flow variant `power` (flow/power.mk) lays it out on 2.0's outline, floorplan and pins, and recovers power after setup repair on the global routes by moving cells with slack to the regular threshold or one size down. The frozen RTL, its netlist and the layouts of 1.0, 1.1 and 2.0 are unchanged.
+* Checked: the whole sign-off run of `signoff/echo_canceller_power.toml` with the release bars, whose goals add 2.0's die, hold and setup bounds and `power_mw` at most 73.4. It failed on that goal alone. Then the approved-cell, SLVT-share, scan shift, four-state, layer RC, stage guard, spare table and power split scripts, the views and their check in both modes, and the comparison of the rebuilt 1.0, 1.1 and 2.0 with runs 20, 23 and 26.
+* Not run in the release run: the `-rejects` targets, the views' arc comparison (runs/views_2_1.rst), the further DRC draws and the glitch measurement (run on the development build, whose DEF and netlist equal the release run's), further mutant draws, flat timing in the chip, and any SRAM view beyond the typical one.
+* Rebuild: check out commit c8b4aed or any later commit, make `build/` an empty folder, and run `make release-2.1 THREADS=8`. It ends with an error while the power goal stays open. `make final VARIANT=power` builds the layout alone.
 
 ## Release 2.0
 
@@ -104,14 +113,19 @@ You need the installed place-and-route, synthesis, simulation and equivalence to
 | Command | What it does |
 |---|---|
 | `make` | technology set-up, synthesis, floorplan, placement, clock tree, routing, GDS and the final report in build/flow (release 1.0's layout) |
-| `make ci` | the test command: what CI runs (bench, mutants, coverage, the 1.x and compact layouts through global placement, checks, equivalence, early sign-off) |
+| `make ci` | the test command: what CI runs (bench, mutants, coverage for both RTLs, the 1.x, compact and power layouts through global placement, checks, equivalence, four-state, early sign-off) |
 | `make eco` | release 1.1's layout: the change lists of eco/changes applied to the routed layout of 1.0, as the flow variant `eco` |
 | `make signoff` | the whole flow and the ECO from a clean build, then the whole sign-off run of the ECO layout and the project's own scripts |
 | `make release-1.1` | the flow, the ECO, the whole sign-off run of the ECO layout with the release bars, the own scripts and the views in build/views_1_1 |
 | `make release` | release 1.0: the whole sign-off run of the base layout with the release bars, the own scripts and the views |
 | `make final VARIANT=compact` | release 2.0's layout in build/flow/results/asap7/echo_canceller/compact; any stage target takes `VARIANT=compact` |
 | `make release-2.0` | the compact layout, its whole sign-off run with the release bars, the own scripts, the views in build/views_2_0, and 1.0 and 1.1 rebuilt and compared |
-| `make release-compare` | the layouts of 1.0 and 1.1 in build against the sha256 of runs 20 and 23 (tests/cases/releases_1_x.sha256) |
+| `make final VARIANT=power` | release 2.1's layout from the power variant's RTL in build/flow/results/asap7/echo_canceller/power |
+| `make release-2.1` | the power layout, its whole sign-off run with the release bars, the own scripts, the views in build/views_2_1, and 1.0, 1.1 and 2.0 rebuilt and compared |
+| `make power-split` | a sign-off run's workload power by class and unit (`POWER_SIGNOFF` names the run) |
+| `make register-changes` | how often each register group takes a new value in the workload |
+| `make glitch` | the workload on a routed netlist with and without its delays, and the glitch power of the rotators and filters (`GLITCH_RELEASE` names the sign-off run) |
+| `make release-compare` | the layouts of 1.0, 1.1 and 2.0 in build against the sha256 of runs 20, 23 and 26 (tests/cases/releases.sha256) |
 | `make congestion-map` | a variant's global-route demand against capacity per gcell, as a picture and a summary |
 | `make layer-rc-fit-compact` | the compact layout's layer RC table written again from runs 20 and 24 |
 | `make eco-hold-list` | the hold list written again from the endpoints of release 1.0 in every mode and corner |
@@ -123,6 +137,6 @@ You need the installed place-and-route, synthesis, simulation and equivalence to
 | `make stage-guards` | each stage's slack against the stage guard table |
 | `make mutant-proofs` | the proofs that mutant survivors are equal in function to the RTL |
 
-`eco/nearest_spare.py X Y [KIND ...]` names the nearest spare of each kind to a point of the die, from eco/spare_cells.txt (release 1.1) or, with `--table eco/spare_cells_compact.txt`, from release 2.0's. `build/` is where every result goes. Nothing in it is committed.
+`eco/nearest_spare.py X Y [KIND ...]` names the nearest spare of each kind to a point of the die, from eco/spare_cells.txt (release 1.1) or, with `--table eco/spare_cells_compact.txt` or `eco/spare_cells_power.txt`, from release 2.0's or 2.1's. `build/` is where every result goes. Nothing in it is committed.
 
 The documents are in doc/: the specification (doc/specification.rst), the interface with ports and registers (doc/interface.rst), the integration notes (doc/integration.rst), the verification guide (doc/verification.rst) and the design review (doc/design_review.rst). runs/ holds the record of each run that decided something.
