@@ -958,24 +958,30 @@ compact-spares-check-rejects:
 compact-spare-table:
 	python3 eco/spare_table.py $(COMPACT_RESULTS)/6_final.def --output $(COMPACT_SPARES)
 
-# Layout files of releases 1.0, 1.1 and 2.0 against the sha256 of runs 20, 23 and 26
+# Layout files of releases 1.0, 1.1, 2.0 and 2.1 against the sha256 of runs 20, 23, 26 and 28.
+# RELEASE_LAYOUTS limits the comparison to some layout folders, as a release run that builds only the
+# earlier releases needs.
 RELEASES := tests/cases/releases.sha256
+RELEASE_LAYOUTS ?= base,eco,compact,power
 RELEASE_COMPARE = python3 scripts/compare_releases.py $(RELEASES)
 
 release-compare:
-	$(RELEASE_COMPARE) $(ORFS_WORK)/results/asap7/$(TOP)
+	$(RELEASE_COMPARE) $(ORFS_WORK)/results/asap7/$(TOP) --layouts $(RELEASE_LAYOUTS)
 
 # Run the comparison on copies whose 1.1 netlist has one more line, which it must refuse
 RELEASE_REJECTS := $(FLOW_OUT)/release_compare_rejects
 
 release-compare-rejects:
-	@rm -rf $(RELEASE_REJECTS) && mkdir -p $(RELEASE_REJECTS)/base $(RELEASE_REJECTS)/eco $(RELEASE_REJECTS)/compact
+	@rm -rf $(RELEASE_REJECTS) && mkdir -p $(RELEASE_REJECTS)/base $(RELEASE_REJECTS)/eco $(RELEASE_REJECTS)/compact \
+	    $(RELEASE_REJECTS)/power
 	cp $(BASE_RESULTS)/6_final.def $(BASE_RESULTS)/6_final.v $(RELEASE_REJECTS)/base/
 	cp $(COMPACT_RESULTS)/6_final.def $(COMPACT_RESULTS)/6_final.v $(RELEASE_REJECTS)/compact/
+	cp $(ORFS_WORK)/results/asap7/$(TOP)/power/6_final.def $(ORFS_WORK)/results/asap7/$(TOP)/power/6_final.v \
+	    $(RELEASE_REJECTS)/power/
 	cp $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.def $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.v \
 	    $(ORFS_WORK)/results/asap7/$(TOP)/eco/6_final.odb $(RELEASE_REJECTS)/eco/
 	echo "// changed" >> $(RELEASE_REJECTS)/eco/6_final.v
-	@if $(RELEASE_COMPARE) $(RELEASE_REJECTS); then \
+	@if $(RELEASE_COMPARE) $(RELEASE_REJECTS) --layouts $(RELEASE_LAYOUTS); then \
 	    echo "release-compare-rejects: the comparison passed a changed netlist"; exit 1; \
 	else \
 	    echo "release-compare-rejects: the changed netlist was refused, as it must be"; \
@@ -1004,7 +1010,7 @@ release-2.0:
 	$(compact_checks)
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(COMPACT_RESULTS) VIEWS_OUT=$(VIEWS_2_0_OUT)
 	$(MAKE) --no-print-directory final eco VARIANT=base
-	$(MAKE) --no-print-directory release-compare
+	$(MAKE) --no-print-directory release-compare RELEASE_LAYOUTS=base,eco,compact
 	@echo "$$(date -u +%FT%TZ) release 2.0: sign-off, own checks, views and the 1.x comparison passed" >> $(COMPACT_OUT)/STATUS.txt
 	@echo "release 2.0: sign-off with the release bars, 7 own checks, the views and the 1.x comparison passed"
 
@@ -1087,7 +1093,7 @@ $(MAKE) --no-print-directory power-split VARIANT=power POWER_SIGNOFF=$(RELEASE_2
 endef
 
 # Release 2.1: the power flow, its whole sign-off run with the release bars, the project's own checks,
-# the views and their check, then the layouts of releases 1.0, 1.1 and 2.0 rebuilt and compared
+# the views and their check, then the layouts of releases 1.0, 1.1 and 2.0 rebuilt and all four compared
 RELEASE_2_1_OUT := build/signoff/release_2_1
 VIEWS_2_1_OUT := build/views_2_1
 
@@ -1104,8 +1110,8 @@ release-2.1:
 	$(MAKE) --no-print-directory final VARIANT=compact
 	$(MAKE) --no-print-directory final eco VARIANT=base
 	$(MAKE) --no-print-directory release-compare
-	@echo "$$(date -u +%FT%TZ) release 2.1: own checks, views and the comparison of 1.0, 1.1 and 2.0 passed" >> $(POWER_OUT)/STATUS.txt
-	@echo "release 2.1: 8 own checks, the views and the comparison of 1.0, 1.1 and 2.0 passed"
+	@echo "$$(date -u +%FT%TZ) release 2.1: own checks, views and the comparison of 1.0, 1.1, 2.0 and 2.1 passed" >> $(POWER_OUT)/STATUS.txt
+	@echo "release 2.1: 8 own checks, the views and the comparison of 1.0, 1.1, 2.0 and 2.1 passed"
 	@verdict=$$(python3 -c "import json; print(json.load(open('$(RELEASE_2_1_OUT)/report.json'))['verdict'])"); \
 	echo "release 2.1: sign-off verdict with the release bars: $$verdict"; \
 	test "$$verdict" = PASS

@@ -19,7 +19,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("list", help="file of sha256 and paths")
     parser.add_argument("results", help="folder that the paths are relative to")
+    parser.add_argument("--layouts", help="comma-separated layout folders to compare, all listed ones if not given")
     args = parser.parse_args()
+    wanted = set(args.layouts.split(",")) if args.layouts else None
 
     # Read the recorded digests
     expected = []
@@ -32,9 +34,10 @@ def main():
             if len(fields) != 2 or len(fields[0]) != 64:
                 print(f"compare_releases: FAIL, {args.list}:{number}: unreadable line: {line}")
                 return 1
-            expected.append((fields[1], fields[0]))
+            if wanted is None or fields[1].split("/", 1)[0] in wanted:
+                expected.append((fields[1], fields[0]))
     if not expected:
-        print(f"compare_releases: FAIL, {args.list} lists no file")
+        print(f"compare_releases: FAIL, {args.list} lists no file of the layouts asked for")
         return 1
 
     # Hash each rebuilt file

@@ -56,16 +56,51 @@ def run_figures(run):
         int(match.group(1)), int(match.group(2))
 
 
+def read_listing(path, seen, checked_by):
+    labels = []
+    with open(path) as listing:
+        for line in listing:
+            match = re.match(r"# run (\d+): (\S+)$", line.strip())
+            if match:
+                if int(match.group(1)) != len(labels) + 1:
+                    raise ValueError(f"{path}: run {match.group(1)} out of order")
+                labels.append(match.group(2))
+                continue
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 3 or not re.fullmatch(r"\d+(,\d+)*", fields[2]):
+                raise ValueError(f"{path}: unparsed window line: {line.strip()}")
+            runs = fields[2].split(",")
+            if any(int(run) < 1 or int(run) > len(labels) for run in runs):
+                raise ValueError(f"{path}: window names a run that the listing does not: {line.strip()}")
+            centre = (float(fields[0]), float(fields[1]))
+            seen.add(centre)
+            checked_by.setdefault(centre, []).extend(runs)
+    if not labels or not seen:
+        raise ValueError(f"{path}: no runs or no windows")
+    return labels
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="+", help="sign-off output folders, each with report.json and drc/")
+    parser.add_argument("runs", nargs="*", help="sign-off output folders, each with report.json and drc/")
     parser.add_argument("--list", help="file to write each checked window's centre and the runs that checked it")
+    parser.add_argument("--previous", help="a listing written earlier, whose runs and windows count as checked")
+    parser.add_argument("--new-in", help="a run folder whose window layouts are written: print how many of its "
+                                         "windows the other runs have not checked, and nothing else")
     args = parser.parse_args()
+    if not args.runs and not args.previous:
+        parser.error("name sign-off runs, an earlier listing or both")
 
     seen = set()
     checked_by = {}
     total_windows = None
-    for run in args.runs:
+    labels = []
+    if args.previous:
+        labels = read_listing(args.previous, seen, checked_by)
+        print(f"{args.previous}: {len(seen)} windows checked by {len(labels)} earlier runs")
+    for number, run in enumerate(args.runs, len(labels) + 1):
         status, violations, stock, count, total_windows = run_figures(run)
         paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if len(paths) != count:
@@ -75,10 +110,19 @@ def main():
         new = centres - seen
         seen |= centres
         for centre in centres:
-            checked_by.setdefault(centre, []).append(str(args.runs.index(run) + 1))
+            checked_by.setdefault(centre, []).append(str(number))
         print(f"{run}: drc {status}, {count} windows ({len(new)} not checked before), "
               f"{violations} markers outside the stock classes, {stock} stock markers")
         print("    rules with markers: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
+
+    # Count the windows of a started run that are new, from its window layouts alone
+    if args.new_in:
+        paths = sorted(glob.glob(os.path.join(args.new_in, "drc", "window*.gds")))
+        if not paths:
+            raise ValueError(f"{args.new_in}: no window layouts")
+        centres = {window_centre(path) for path in paths}
+        print(f"{args.new_in}: {len(paths)} windows, {len(centres - seen)} not checked before")
+        return
 
     print(f"distinct windows checked: {len(seen)} of {total_windows}")
 
@@ -87,7 +131,7 @@ def main():
         with open(args.list, "w") as listing:
             listing.write("# Written by scripts/drc_windows.py: the windows checked, by the centre of their cut-layer shapes in um,\n"
                           "# and the runs that checked them\n")
-            for number, run in enumerate(args.runs, 1):
+            for number, run in enumerate(labels + args.runs, 1):
                 listing.write(f"# run {number}: {run}\n")
             for x, y in sorted(seen, key=lambda centre: (centre[1], centre[0])):
                 listing.write(f"{x:8.1f} {y:8.1f}  {','.join(checked_by[(x, y)])}\n")
