@@ -380,6 +380,7 @@ clean-flow:
 # Continuous integration: the test command
 
 include tools/equivalence.mk
+include tools/equivalence_variant.mk
 include tools/power.mk
 include tools/glitch.mk
 

@@ -217,7 +217,7 @@ Mutants equal in function
      - The reason is that of the read word above. The three-word window has no reset and is refilled within three frames of the commit that enables the group, long before the 32-cycle hold ends.
      - none
 
-No proof was attempted for the four clock gates. Their registers are data that the whole group datapath masks or reloads, so a miter would need two copies of the group's datapath with its multipliers, and the registers under the gate agree again only some cycles after it reopens.
+No proof was made for the four clock gates. Their registers are data that the whole group datapath masks or reloads, so a miter would need two copies of the group's datapath with its multipliers, and the registers under the gate agree again only some cycles after it reopens. ``make survivor-equivalence`` runs the equivalence checker on each of them against the frozen RTL in the whole block, with free registers from an 8-cycle reset and clock gates taken as enables. It gave no answer within 900 s for any of the four, and the read-word and window gates came out not equal in their own modules, as the reasons above expect (runs/equivalence_2_1.rst). The reasons therefore remain arguments.
 
 Proofs
 ~~~~~~
