@@ -465,7 +465,7 @@ fourstate-rejects:
 # ---------------------------------------------------------------------------------------------------
 # Views of the routed block for the chip
 
-.PHONY: views views-check views-check-rejects views-arcs
+.PHONY: views views-check views-check-rejects views-arcs views-hold-check views-hold-check-rejects
 
 VIEWS_FROM ?= $(ORFS_RESULTS)
 VIEWS_OUT ?= build/views
@@ -477,6 +477,8 @@ VIEWS_FILES := $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v $(foreach mode,$(VIE
                  $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef)) \
                $(foreach mode,$(VIEWS_MODES),$(call views_models,$(mode)))
 VIEWS_STATUS := $(VIEWS_OUT)/STATUS.txt
+VIEWS_RAW := $(VIEWS_WORK)/raw
+VIEWS_MARGINS := $(VIEWS_WORK)/margins
 
 ifneq ($(filter views%,$(MAKECMDGOALS)),)
 ifeq ($(filter $(FLOW_GOALS),$(MAKECMDGOALS)),)
@@ -487,8 +489,8 @@ endif
 VIEWS_LIBS_ss = $(PLATFORM_LIBS_SS)
 VIEWS_LIBS_tt = $(PLATFORM_LIBS_TT)
 VIEWS_LIBS_ff = $(PLATFORM_LIBS_FF)
-VIEWS_RUN = VIEWS_DB=$(abspath $(VIEWS_FROM)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(PNR_RUN) \
-            $(abspath flow/scripts/views.tcl)
+VIEWS_RUN = VIEWS_DB=$(abspath $(VIEWS_FROM)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
+            VIEWS_RAW=$(abspath $(VIEWS_RAW)) $(PNR_RUN) $(abspath flow/scripts/views.tcl)
 
 # Hash the layout, so that the views are written again when it changes or another folder is named
 VIEWS_LAYOUT := $(VIEWS_WORK)/layout.sha256
@@ -536,6 +538,7 @@ $(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_WORK)/openrcx.spef
 # Each mode and corner has a session of its own, because with several corners loaded the fast model
 # would get the slow clock-to-output
 define views_model
+@mkdir -p $(VIEWS_RAW)
 cd $(VIEWS_WORK) && VIEWS_MODE=$(views_mode) VIEWS_CORNER=$* VIEWS_SDC=$(abspath $<) \
 VIEWS_LIBS="$(VIEWS_LIBS_$*) $(PLATFORM_MACRO_LIB)" VIEWS_SPEF=$(abspath $(VIEWS_OUT)/$(TOP)_$*.spef) \
 $(VIEWS_RUN) > $(views_mode)_$*.log 2>&1 || { tail -20 $(views_mode)_$*.log; exit 1; }
@@ -546,11 +549,30 @@ endef
 views_mode = $(patsubst %_model.sdc,%,$(<F))
 VIEWS_MODEL_INPUTS = $(VIEWS_LAYOUT) $(VIEWS_OUT)/$(TOP)_%.spef flow/scripts/views.tcl $(PLATFORM_MK)
 
-$(VIEWS_OUT)/$(TOP)_func_%.lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_MODEL_INPUTS)
+$(VIEWS_RAW)/$(TOP)_func_%.lib: $(VIEWS_WORK)/func_model.sdc $(VIEWS_MODEL_INPUTS)
 	$(views_model)
 
-$(VIEWS_OUT)/$(TOP)_shift_%.lib: $(VIEWS_WORK)/shift_model.sdc $(VIEWS_MODEL_INPUTS)
+$(VIEWS_RAW)/$(TOP)_shift_%.lib: $(VIEWS_WORK)/shift_model.sdc $(VIEWS_MODEL_INPUTS)
 	$(views_model)
+
+# Compare each raw model with the block on min paths at every port, then raise its hold checks and
+# lower its early clock-to-output arcs wherever it was looser. The router's model shows a long input
+# wire as a lumped pin load and keeps the wire's delay inside the check as well, so its hold checks
+# were up to 10 ps looser than the flat block.
+$(VIEWS_MARGINS)/%.rows: $(VIEWS_WORK)/arcs_all/%_min.block $(VIEWS_RAW)/$(TOP)_%.lib
+	@mkdir -p $(VIEWS_MARGINS)
+	ARCS_SIDE=model ARCS_MODEL=$(VIEWS_RAW)/$(TOP)_$*.lib ARCS_ROWS=$@ ARCS_BLOCK=$< \
+	$(VIEWS_ARCS_ENV) ARCS_DELAY=min ARCS_PORTS=all $(VIEWS_ARCS_STA) > $(VIEWS_MARGINS)/$*.log 2>&1 \
+	    || { tail -20 $(VIEWS_MARGINS)/$*.log; exit 1; }
+
+$(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_RAW)/$(TOP)_%.lib $(VIEWS_MARGINS)/%.rows flow/scripts/views_margins.py
+	python3 flow/scripts/views_margins.py $(VIEWS_RAW)/$(TOP)_$*.lib $(VIEWS_MARGINS)/$*.rows $@
+	@echo "$$(date -u +%FT%TZ) views: $* margins, $$(grep -c ' hold [0-9.]*$$' $@) hold and $$(grep -c ' early clock to output [0-9.]*$$' $@) early arcs" \
+	    >> $(VIEWS_STATUS)
+
+.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+              $(VIEWS_RAW)/$(TOP)_$(mode)_$(corner).lib $(VIEWS_MARGINS)/$(mode)_$(corner).rows \
+              $(VIEWS_WORK)/arcs_all/$(mode)_$(corner)_min.block))
 
 VIEWS_CHECK_RUN = VIEWS_TOP=$(TOP) VIEWS_NETLIST=$(VIEWS_OUT)/$(TOP).v VIEWS_LEF=$(VIEWS_OUT)/$(TOP).lef \
                   VIEWS_KIT_ss="$(PLATFORM_LIBS_SS) $(PLATFORM_MACRO_LIB)" VIEWS_KIT_tt="$(PLATFORM_LIBS_TT) $(PLATFORM_MACRO_LIB)" \
@@ -598,18 +620,24 @@ views-check-rejects:
 # Compare a few port arcs of each mode's models at SS (setup) and FF (hold) with the block's own timing,
 # on the views' netlist, parasitics and constraints
 # VIEWS_ARCS_PORTS = all compares every port that the constraints time, in place of the probe ports, and
-# VIEWS_ARCS_DELAYS names the corners and path delays: setup at SS and hold at FF unless told.
+# VIEWS_ARCS_DELAYS names the corners and path delays: setup at SS and hold at FF unless told. Each row
+# ends with the model's optimism against the block in ps, positive where the model is looser.
 VIEWS_ARCS_PORTS ?= probes
 VIEWS_ARCS_DELAYS ?= ss_max ff_min
 VIEWS_ARCS := $(VIEWS_WORK)/arcs_$(VIEWS_ARCS_PORTS)
 VIEWS_ARCS_ROWS := $(foreach mode,$(VIEWS_MODES),$(foreach run,$(VIEWS_ARCS_DELAYS),$(VIEWS_ARCS)/$(mode)_$(run).rows))
-arcs_mode = $(word 1,$(subst _, ,$*))
-arcs_corner = $(word 2,$(subst _, ,$*))
-arcs_delay = $(word 3,$(subst _, ,$*))
-VIEWS_ARCS_RUN = ARCS_TOP=$(TOP) ARCS_MODE=$(arcs_mode) ARCS_CORNER=$(arcs_corner) ARCS_DELAY=$(arcs_delay) \
-                 ARCS_PORTS=$(VIEWS_ARCS_PORTS) ARCS_NETLIST=$(VIEWS_OUT)/$(TOP).v \
-                 ARCS_LIBS="$(VIEWS_LIBS_$(arcs_corner)) $(PLATFORM_MACRO_LIB)" ARCS_BLOCK=$(VIEWS_ARCS)/$*.block \
-                 sta -no_init -no_splash -threads 4 -exit flow/scripts/views_arcs.tcl
+arcs_name = $(notdir $*)
+arcs_mode = $(word 1,$(subst _, ,$(arcs_name)))
+arcs_corner = $(word 2,$(subst _, ,$(arcs_name)))
+arcs_delay = $(word 3,$(subst _, ,$(arcs_name)))
+arcs_ports = $(patsubst %/,%,$(dir $*))
+VIEWS_ARCS_ENV = ARCS_TOP=$(TOP) ARCS_MODE=$(arcs_mode) ARCS_CORNER=$(arcs_corner) ARCS_NETLIST=$(VIEWS_OUT)/$(TOP).v \
+                 ARCS_LIBS="$(VIEWS_LIBS_$(arcs_corner)) $(PLATFORM_MACRO_LIB)"
+VIEWS_ARCS_STA = sta -no_init -no_splash -threads 4 -exit flow/scripts/views_arcs.tcl
+VIEWS_ARCS_RUN = $(VIEWS_ARCS_ENV) ARCS_DELAY=$(arcs_delay) ARCS_PORTS=$(arcs_ports) $(VIEWS_ARCS_STA)
+VIEWS_MODEL_FILES := $(foreach mode,$(VIEWS_MODES),$(call views_models,$(mode)))
+VIEWS_BLOCK_INPUTS := $(addprefix $(VIEWS_OUT)/$(TOP),.v $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
+                        $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef)) flow/scripts/views_arcs.tcl
 
 .SECONDARY: $(VIEWS_ARCS_ROWS:.rows=.block)
 
@@ -617,14 +645,46 @@ views-arcs: $(VIEWS_ARCS_ROWS)
 	@cat $^ > $(VIEWS_ARCS)/arcs.txt
 	@column -t -s "$$(printf '\t')" $(VIEWS_ARCS)/arcs.txt
 
-$(VIEWS_ARCS)/%.block: $(VIEWS_FILES) flow/scripts/views_arcs.tcl
-	@mkdir -p $(VIEWS_ARCS)
+# The block's own figures, which the models do not change. The stem is the ports' folder and the
+# mode, corner and delay, such as all/func_ff_min.
+$(VIEWS_WORK)/arcs_%.block: $(VIEWS_BLOCK_INPUTS)
+	@mkdir -p $(@D)
 	ARCS_SIDE=block ARCS_SPEF=$(VIEWS_OUT)/$(TOP)_$(arcs_corner).spef ARCS_SDC=$(VIEWS_OUT)/$(TOP)_$(arcs_mode).sdc \
-	$(VIEWS_ARCS_RUN) > $(VIEWS_ARCS)/$*_block.log 2>&1 || { tail -20 $(VIEWS_ARCS)/$*_block.log; exit 1; }
+	ARCS_BLOCK=$@ $(VIEWS_ARCS_RUN) > $(VIEWS_WORK)/arcs_$*_block.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/arcs_$*_block.log; exit 1; }
 
-$(VIEWS_ARCS)/%.rows: $(VIEWS_ARCS)/%.block
-	ARCS_SIDE=model ARCS_MODEL=$(VIEWS_OUT)/$(TOP)_$(arcs_mode)_$(arcs_corner).lib ARCS_ROWS=$@ \
-	$(VIEWS_ARCS_RUN) > $(VIEWS_ARCS)/$*_model.log 2>&1 || { tail -20 $(VIEWS_ARCS)/$*_model.log; exit 1; }
+$(VIEWS_WORK)/arcs_%.rows: $(VIEWS_WORK)/arcs_%.block $(VIEWS_MODEL_FILES)
+	ARCS_SIDE=model ARCS_MODEL=$(VIEWS_OUT)/$(TOP)_$(arcs_mode)_$(arcs_corner).lib ARCS_ROWS=$@ ARCS_BLOCK=$< \
+	$(VIEWS_ARCS_RUN) > $(VIEWS_WORK)/arcs_$*_model.log 2>&1 || { tail -20 $(VIEWS_WORK)/arcs_$*_model.log; exit 1; }
+
+# Fail where a hold check or an early clock-to-output arc of a model is looser than the block by more
+# than 1 ps, at every port in both modes at SS, TT and FF
+VIEWS_HOLD_ROWS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arcs_all/$(mode)_$(corner)_min.rows))
+
+views-hold-check: $(VIEWS_HOLD_ROWS)
+	python3 flow/scripts/views_hold_check.py $^
+
+# Loosen the hold check of rx_valid in the fast functional model by 6 ps and compare it again. The
+# check must refuse it, and for that port.
+VIEWS_HOLD_REJECTS := $(VIEWS_WORK)/hold_rejects
+
+views-hold-check-rejects: $(VIEWS_HOLD_ROWS)
+	@mkdir -p $(VIEWS_HOLD_REJECTS)
+	python3 flow/scripts/views_margins.py --loosen rx_valid 6 $(VIEWS_OUT)/$(TOP)_func_ff.lib \
+	    $(VIEWS_HOLD_REJECTS)/$(TOP)_func_ff.lib
+	ARCS_SIDE=model ARCS_MODEL=$(VIEWS_HOLD_REJECTS)/$(TOP)_func_ff.lib ARCS_ROWS=$(VIEWS_HOLD_REJECTS)/func_ff_min.rows \
+	ARCS_BLOCK=$(VIEWS_WORK)/arcs_all/func_ff_min.block ARCS_TOP=$(TOP) ARCS_MODE=func ARCS_CORNER=ff ARCS_DELAY=min \
+	ARCS_PORTS=all ARCS_NETLIST=$(VIEWS_OUT)/$(TOP).v ARCS_LIBS="$(VIEWS_LIBS_ff) $(PLATFORM_MACRO_LIB)" \
+	$(VIEWS_ARCS_STA) > $(VIEWS_HOLD_REJECTS)/model.log 2>&1 || { tail -20 $(VIEWS_HOLD_REJECTS)/model.log; exit 1; }
+	@if python3 flow/scripts/views_hold_check.py $(filter-out %/func_ff_min.rows,$^) \
+	    $(VIEWS_HOLD_REJECTS)/func_ff_min.rows > $(VIEWS_HOLD_REJECTS)/check.log 2>&1; then \
+	    echo "views-hold-check-rejects: the check passed a model with a loosened hold check"; exit 1; \
+	elif grep 'FAIL func ff rx_valid hold' $(VIEWS_HOLD_REJECTS)/check.log; then \
+	    echo "views-hold-check-rejects: the loosened hold check of rx_valid was refused, as it must be"; \
+	else \
+	    tail -20 $(VIEWS_HOLD_REJECTS)/check.log; \
+	    echo "views-hold-check-rejects: the check stopped without naming the loosened port"; exit 1; \
+	fi
 
 # ---------------------------------------------------------------------------------------------------
 # Layer RC table, fitted to OpenRCX extraction of a routed run and checked on the final run

@@ -157,3 +157,97 @@ What was not checked
   lies outside the probed arcs and was not traced.
 * The restructured logic on the ahb_rdata[0] paths and the weaker scan_en tree are the repair's
   choices, and the reasons were not looked for.
+
+Hold and early arcs against the block
+-------------------------------------
+
+The models of 2.0 were written again from the compact layout and compared with the block at every
+port, in both modes, on max and min paths at SS, TT and FF (5,388 rows), on the same parasitics::
+
+    make views THREADS=4 VARIANT=compact 'VIEWS_FROM=$(COMPACT_RESULTS)' VIEWS_OUT=build/views_2_0
+    make views-arcs VARIANT=compact 'VIEWS_FROM=$(COMPACT_RESULTS)' VIEWS_OUT=build/views_2_0 \
+        VIEWS_ARCS_PORTS=all VIEWS_ARCS_DELAYS="ss_max ff_min tt_max tt_min ss_min ff_max"
+    make views-hold-check VARIANT=compact 'VIEWS_FROM=$(COMPACT_RESULTS)' VIEWS_OUT=build/views_2_0
+
+No hold check and no early clock-to-output arc may be looser than the block by more than 1 ps. The
+optimism is the block's hold requirement less the model's, and the model's earliest clock-to-output
+less the block's (nominal, and under the wrapper's 5% derate against the derated block, whichever is
+worse). ``views_arcs.tcl`` now writes it as the last column of each row. Worst optimism in ps, with its
+port. The shift mode gives the same figures in every cell:
+
+=====  ======  =========================  =============  ==========================  ====================
+Mode   Corner  Hold, before               Hold, after    Early c-to-o, before        Early c-to-o, after
+=====  ======  =========================  =============  ==========================  ====================
+func   SS      +7.9 ``ahb_addr[3]``       -0.2           +0.7 ``out_data[155]``      -0.0
+func   TT      +7.5 ``ahb_addr[3]``       -0.2           +0.5 ``out_data[45]``       +0.0
+func   FF      +7.1 ``ahb_addr[3]``       -0.2           +0.3 ``ahb_rdata[22]``      +0.0
+shift  SS      +7.9 ``ahb_addr[3]``       -0.2           +0.7 ``out_data[155]``      -0.0
+shift  TT      +7.5 ``ahb_addr[3]``       -0.2           +0.5 ``out_data[45]``       +0.0
+shift  FF      +7.1 ``ahb_addr[3]``       -0.2           +0.3 ``ahb_rdata[22]``      +0.0
+=====  ======  =========================  =============  ==========================  ====================
+
+Before, 494 hold checks were looser than the block by more than 1 ps (338 of them on ``rx_data``, the
+rest on the bus inputs, ``tx_symbols``, ``scan_in``, ``rx_valid`` and ``dsp_rst_n``), and no early arc.
+``ahb_addr[2]`` and ``rx_valid``, traced above at 5.9 and 4.0 ps, were not the worst: ``ahb_addr[3]``
+presents 14.2 fF at SS. Over all inputs the optimism follows the pin capacitance (correlation 0.89 at
+SS), from about 0.5 ps below 2 fF to 4.8 ps on average above 11 fF.
+
+Cause and fix
+~~~~~~~~~~~~~
+
+The model counts a long input wire twice: as a lumped load on the chip's driver, and again inside the
+hold check, which the router times from an ideal ramp at the pin. The data therefore reach the first
+register later in the model than in the flat block, where the driver sees the wire as a distributed
+load. The ideal ramp runs above, which agreed with the model within 0.8 ps, time that second part
+alone. The path of ``ahb_addr[3]`` at SS in the functional mode, falling, with derates, from the
+driver's input to the output of its first cell (HB1xp67 ``input187``), in OpenSTA on this layout's
+netlist and SPEF:
+
+=====================  ==============================  =====================================
+Part                   Flat block                      Model in the wrapper
+=====================  ==============================  =====================================
+Driver to the pin      40.21 ps, 88.0 ps slew          36.13 ps into 14.13 fF lumped,
+                                                       76.0 ps slew
+Pin to ``input187/Y``  55.18 ps (93.4 ps slew at A)    64.84 ps, from a 76.0 ps ramp at the
+                                                       pin
+Sum                    95.39 ps                        100.97 ps
+=====================  ==============================  =====================================
+
+The model's data arrive 5.6 ps later, and the remaining 2.3 ps of the 7.9 ps were not split
+further. runs/views_2_1.rst gives the same split for ``rx_valid`` of 2.1.
+
+The writer's options (scene, corner, library and cell name) cannot change this. ``make views`` now
+writes each raw model into ``build/views_2_0/work/raw``, compares it with the block at every port on
+min paths, and ``flow/scripts/views_margins.py`` raises each looser hold check, and lowers each looser
+early clock-to-output arc, by the measured amount plus 0.2 ps. The largest margins are on
+``ahb_addr[3]`` (8.1 ps at SS, 7.7 at TT, 7.2 at FF), ``ahb_addr[2]`` (6.7, 7.1 and 6.1 ps) and
+``rx_valid`` (4.8, 5.0 and 4.2 ps), and the header of each Liberty file lists every margin with its
+reason. Against the models before the fix, 1,396 hold checks became tighter by up to 8.1 ps and 999
+early arcs earlier by up to 0.9 ps, and the 1,416 setup, 1,266 late and 24 clock tree rows are
+unchanged.
+
+Checks
+~~~~~~
+
+``make views-check`` and ``make views-check-rejects`` passed. ``make views-hold-check-rejects`` lowers
+the hold checks of ``rx_valid`` in the fast functional model by 6 ps, and the check refuses it::
+
+    views-hold-check: FAIL func ff rx_valid hold: model looser than the block by 5.8 ps (model 56.7, block 62.5 derated, 51.4 nominal)
+    views-hold-check-rejects: the loosened hold check of rx_valid was refused, as it must be
+
+The views were first written again with the block figures of the comparison before the fix (``make
+-o flow/scripts/views_arcs.tcl``, because the script's edit adds only the optimism column). A second
+``make views`` then timed the block again with the edited script, and wrote the same six models, but
+for the header's wording. ``make views-hold-check`` passed on them, and their 2,694 rows on min paths
+equal those of the first run.
+
+Not checked
+~~~~~~~~~~~
+
+* The margins hold for a ``BUFx2_ASAP7_75t_R`` at each input and 4 fF at each output. Other drivers
+  and loads were not tried.
+* Rise and fall are raised by the same margin, taken from the worse edge of each port.
+* The max rows (setup and late clock-to-output) were compared with the block figures of the run
+  before the fix, not timed again.
+* The hold optimism was split into its parts on ``ahb_addr[3]`` alone. The other ports are covered by
+  the measured margins, not by a trace.

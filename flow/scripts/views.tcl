@@ -37,7 +37,8 @@ puts "views: $mode $corner worst slack of the block"
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the timing model
+# Write the timing model, which the flow then compares with the block and gives its hold margins
 set library ${top}_${mode}_$corner
-write_timing_model -library_name $library $out_dir/$library.lib
-puts "views: $mode $corner timing model written to $out_dir/$library.lib"
+set model $::env(VIEWS_RAW)/$library.lib
+write_timing_model -library_name $library $model
+puts "views: $mode $corner timing model written to $model"

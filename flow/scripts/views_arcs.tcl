@@ -269,6 +269,19 @@ unset_timing_derate
 proc verdict {difference} {
     expr {abs($difference) < 1.0 ? "same" : $difference > 0 ? "tighter" : "looser"}
 }
+
+# Give each arc's optimism, positive where the model is looser than the block. A check arc holds the
+# derates and is compared with the derated block. A clock-to-output arc holds none, so it is compared
+# with the nominal block, and under the wrapper's derates with the derated block, and the worse counts.
+proc optimism {check arc at_top derated nominal} {
+    if {[string match "setup*" $check] || [string match "hold*" $check]} {
+        return [expr {$derated - $arc}]
+    }
+    if {[string match "*early*" $check]} {
+        return [expr {max($arc - $nominal, $at_top - $derated)}]
+    }
+    expr {max($nominal - $arc, $derated - $at_top)}
+}
 set rows {}
 foreach {port clock} $probes {
     set key [list $port $clock]
@@ -286,7 +299,7 @@ foreach {port clock} $probes {
 
     # Keep a port that the block times and the model does not, with no figures
     if {![dict exists $model_figures $key]} {
-        lappend rows [list $mode $corner $port $check "" "" "" "" "" missing no]
+        lappend rows [list $mode $corner $port $check "" "" "" "" "" missing no ""]
         continue
     }
 
@@ -305,7 +318,8 @@ foreach {port clock} $probes {
     set exception [expr {[lindex [dict get $block derated ports $key] 4] ? "yes" : "no"}]
     set difference [expr {$arc - $derated}]
     lappend rows [list $mode $corner $port $check $arc $at_top $derated $nominal $difference \
-                      [verdict [expr {$sign * $difference}]] $exception]
+                      [verdict [expr {$sign * $difference}]] $exception \
+                      [optimism $check $arc $at_top $derated $nominal]]
 }
 
 # Compare the insertion delay arcs with the block's latest or earliest register, which OpenSTA does not
@@ -318,7 +332,7 @@ foreach clock {dsp_clk hclk} {
     set derated [expr {[dict get $block derated insertion $clock] - $drive}]
     set nominal [expr {[dict get $block nominal insertion $clock] - $drive}]
     lappend rows [list $mode $corner $clock "${delay}_clock_tree_path" $arc "" $derated $nominal \
-                      [expr {$arc - $derated}] "" no]
+                      [expr {$arc - $derated}] "" no ""]
 }
 
 set channel [open $::env(ARCS_ROWS) w]
