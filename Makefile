@@ -913,6 +913,57 @@ eco-metal-trial: $(ECO_OUT)/eco.done
 	$(ORFS) FLOW_VARIANT=$(ECO_TRIAL_VARIANT) do-6_report do-gds
 	signoff run signoff/$(TOP)_trial.toml --only frozen,routing --out build/signoff/eco_metal_trial
 
+# The same trial on releases 2.0 and 2.1, whose change lists move a live gate's function onto a spare
+# that the flow placed beside it. Each runs on a scratch variant of the release's layout, with the
+# timing of the moved gate's output net before and after in each mode and corner, sign-off's frozen,
+# routing and timing checks, and the equivalence of the trial's netlist with the release's RTL.
+TRIAL_RELEASES := 2.0 2.1
+TRIAL_LAYOUT_2.0 := compact
+TRIAL_LAYOUT_2.1 := power
+TRIAL_MODES := func shift
+TRIAL_CORNERS := ss tt ff
+trial_name = $(subst .,_,$*)
+trial_from = $(ORFS_WORK)/results/asap7/$(TOP)/$(TRIAL_LAYOUT_$*)
+trial_results = $(ORFS_WORK)/results/asap7/$(TOP)/eco_trial_$(trial_name)
+trial_out = build/eco_trial_$(trial_name)
+trial_changes = eco/trial/metal_only_$(trial_name).txt
+TRIAL_TIMING_RUN = TRIAL_LIBS_ss="$(ECO_LIBS_ss) $(PLATFORM_MACRO_LIB)" TRIAL_LIBS_tt="$(ECO_LIBS_tt) $(PLATFORM_MACRO_LIB)" \
+                   TRIAL_LIBS_ff="$(ECO_LIBS_ff) $(PLATFORM_MACRO_LIB)" $(PNR_RUN) eco/trial_timing.tcl
+
+.PHONY: $(addprefix eco-metal-trial-,$(TRIAL_RELEASES))
+
+$(addprefix eco-metal-trial-,$(TRIAL_RELEASES)): eco-metal-trial-%:
+	@mkdir -p $(trial_results) $(trial_out)/timing
+	cp $(trial_from)/6_final.sdc $(trial_results)/6_1_fill.sdc
+	cp $(trial_from)/6_final.sdc $(trial_results)/6_final.sdc
+	ECO_METAL_ONLY=1 ECO_START=$(trial_from)/6_final.odb ECO_LIBS="$(ECO_LIBS)" \
+	ECO_CHANGES=$(abspath $(trial_changes)) ECO_SUPPLY_CONNECT=$(abspath flow/scripts/supply_connect.tcl) \
+	ECO_DB=$(trial_results)/6_1_fill.odb ECO_NETS=$(abspath $(trial_out)/rerouted_nets.txt) \
+	$(PNR_RUN) eco/apply_changes.tcl > $(trial_out)/apply.log 2>&1 || { tail -20 $(trial_out)/apply.log; exit 1; }
+	@grep '^eco: ' $(trial_out)/apply.log
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(TRIAL_LAYOUT_$*).mk) \
+	    WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=eco_trial_$(trial_name) $(FLOW_TOOL_VARS) do-6_report do-gds
+	python3 eco/trial_wires.py $(trial_from)/6_final.def $(trial_results)/6_final.def \
+	    --nets $(trial_out)/rerouted_nets.txt | tee $(trial_out)/wires.txt
+	@nets=$$(awk '$$1 == "connect" && $$3 == "Y" { print $$4 }' $(trial_changes)); \
+	for side in before after; do \
+	    layout=$(trial_from); [ $$side = after ] && layout=$(trial_results); \
+	    for mode in $(TRIAL_MODES); do \
+	        for corner in $(TRIAL_CORNERS); do \
+	            log=$(trial_out)/timing/$${side}_$${mode}_$$corner; \
+	            TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_DB=$$layout/6_final.odb \
+	            TRIAL_SPEF=$$layout/6_final_openrcx.spef TRIAL_SDC=flow/constraints/$$mode.sdc \
+	            TRIAL_NETS="$$nets" TRIAL_REPORT=$$log.rpt $(TRIAL_TIMING_RUN) > $$log.log 2>&1 \
+	                || { tail -20 $$log.log; exit 1; }; \
+	            sed -n "s/^trial timing: /$$side: /p" $$log.log | grep -v ' of '; \
+	        done; \
+	    done; \
+	done
+	signoff run signoff/$(TOP)_trial_$(trial_name).toml --only frozen,routing,timing -j $(THREADS) \
+	    --out build/signoff/metal_trial_$(trial_name)
+	$(MAKE) --no-print-directory ci-equivalence VARIANT=$(TRIAL_LAYOUT_$*) EQUIV_DB=$(trial_results)/6_final.odb \
+	    EQUIV_OUT=build/equivalence_trial_$(trial_name) EQUIV_THREADS=$(THREADS)
+
 # The committed table of spares as placed must equal the one the ECO stage just wrote
 .PHONY: eco-spares-check eco-spares-check-rejects
 

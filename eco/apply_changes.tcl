@@ -36,6 +36,24 @@ proc find_net {name} {
     return $net
 }
 
+# Lift dont_touch from a kept cell or net for one edit of its pins, then set it again. The spares that
+# the flow places, and their tie nets, are kept from repair, and stay kept once wired in.
+proc with_kept_lifted {objects body} {
+    set lifted {}
+    foreach object $objects {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend lifted $object
+        }
+    }
+    uplevel 1 $body
+    foreach object $lifted {
+        $object setDoNotTouch 1
+    }
+    incr ::kept_edits [expr {[llength $lifted] > 0}]
+}
+set kept_edits 0
+
 # Lift the fillers, keeping each one's place so that those the new cells leave free go back as they were
 set fillers {}
 set filler_masters {}
@@ -100,7 +118,10 @@ foreach path $::env(ECO_CHANGES) {
             connect {
                 lassign $rest name pin net_name
                 set net [find_net $net_name]
-                [find_iterm $name $pin] connect $net
+                set iterm [find_iterm $name $pin]
+                with_kept_lifted [list [$iterm getInst] $net] {
+                    $iterm connect $net
+                }
                 lappend touched $net
             }
             disconnect {
@@ -110,7 +131,9 @@ foreach path $::env(ECO_CHANGES) {
                 if {$net ne "NULL"} {
                     lappend touched $net
                 }
-                $iterm disconnect
+                with_kept_lifted [list [$iterm getInst] $net] {
+                    $iterm disconnect
+                }
             }
             buffer {
                 lassign $rest name master_name x y
@@ -149,6 +172,9 @@ foreach path $::env(ECO_CHANGES) {
 }
 puts "eco: $count(buffer) buffers, $count(cell) cells, $count(net) nets, $count(connect) connections,\
       $count(disconnect) disconnections, $count(reroute) nets to reroute"
+if {$kept_edits > 0} {
+    puts "eco: $kept_edits edits on cells or nets kept from repair, which stay kept"
+}
 
 # Legalise the new cells alone, every other cell held where it is
 if {[llength $added] > 0} {
