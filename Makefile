@@ -1229,6 +1229,41 @@ release-2.1:
 	test "$$verdict" = PASS
 
 # ---------------------------------------------------------------------------------------------------
+# The flow's DRC deck on 10 um tiles of a release layout over the SRAM band. Sign-off's draws hold
+# windows of standard cells, whose rows end at y 73.7 um, so the tiles start a little south of that.
+# Rules whose markers sign-off counts as stock on releases 2.0 and 2.1 are reported and not judged.
+
+.PHONY: drc-band drc-band-rejects
+
+DRC_BAND_RELEASE ?= 2.1
+DRC_BAND_LAYOUT := $(if $(filter 2.0,$(DRC_BAND_RELEASE)),compact,power)
+DRC_BAND_OUT := build/drc_band_$(DRC_BAND_RELEASE)
+DRC_STOCK_RULES := GATE.S.1 LIG.LISD.S.7 LIG.S.4-5 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 V0.S.1 V2.M3.AUX.2 \
+                   V4.M5.AUX.2 V5.M6.AUX.2 V6.M7.AUX.2 V7.M8.AUX.2
+comma := ,
+empty :=
+space := $(empty) $(empty)
+DRC_BAND_RUN = python3 scripts/drc_band.py \
+               --gds $(ORFS_WORK)/results/asap7/$(TOP)/$(DRC_BAND_LAYOUT)/6_final.gds \
+               --south 70 \
+               --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --stock $(subst $(space),$(comma),$(strip $(DRC_STOCK_RULES))) --jobs $(THREADS)
+
+drc-band:
+	$(DRC_BAND_RUN) --out $(DRC_BAND_OUT)
+
+# Plant an M3 wire 10 nm wide in the first tile, which the check must report outside the stock rules
+drc-band-rejects:
+	@mkdir -p $(DRC_BAND_OUT)/rejects
+	@if $(DRC_BAND_RUN) --out $(DRC_BAND_OUT)/rejects --plant --tiles 1 > $(DRC_BAND_OUT)/rejects/run.log 2>&1; then \
+	    echo "drc-band-rejects: the planted M3 width fault was passed"; exit 1; \
+	elif grep -q "outside the stock rules {'M3\.W\.1'" $(DRC_BAND_OUT)/rejects/run.log; then \
+	    echo "drc-band-rejects: the planted M3 width fault was found, as it must be"; \
+	else \
+	    tail -5 $(DRC_BAND_OUT)/rejects/run.log; \
+	    echo "drc-band-rejects: the check failed without naming the planted fault"; exit 1; \
+	fi
+
+# ---------------------------------------------------------------------------------------------------
 # Congestion map of a variant's global routes, drawn from the route guides over the placed DEF
 
 .PHONY: congestion-map congestion-map-rejects
