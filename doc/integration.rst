@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Two layouts are released. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
+The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Four layouts are released, and the section Choosing a release says which the chip should take. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Release 2.1 lays out the power variant of the RTL on the outline of 2.0, and its own section gives what differs from 2.0. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
 
 Outline and pins
 ----------------
@@ -359,9 +359,10 @@ ports differ from those of 1.1, and runs/views_2_0.rst gives each difference abo
 Three matter to the chip:
 
 * ``rx_valid`` and ``ahb_addr[2]`` now reach their first cell over about 80 um of wire, so their pins
-  present 11.7 and 11.9 fF, and a ``BUFx2`` driving them takes about 30 ps more at SS. The hold arcs of
-  these pins read 4.0 and 5.9 ps more hold than the block does flat, because the model gives the wire
-  as a lumped load.
+  present 11.7 and 11.9 fF, and a ``BUFx2`` driving them takes about 30 ps more at SS. The router's
+  models gave such wires as a lumped load and read up to 7.9 ps less hold than the block does flat
+  (``ahb_addr[3]`` at SS). The released models now carry a margin on every such check (see Hold
+  margins at the ports under Release 2.1).
 * The scan chains were stitched again on the new placement, so ``scan_in[0]`` asks 83.4 ps of setup
   at SS where 1.1 asked 19.1, and ``scan_out[0]`` arrives 20.1 ps earlier at FF. Both are within the
   port budgets, and ``scan_in`` is held still in the functional mode.
@@ -475,6 +476,25 @@ Views
 ``make release-2.1`` writes the views into ``build/views_2_1``, and their check passed in both modes.
 runs/views_2_1.rst compares every port's arcs with the block's own timing and with 2.0.
 
+Hold margins at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's models show the wire between an input pin and its first cell as a lumped pin load, and
+also keep that wire's delay inside the hold check. A chip timed with them read more hold slack than
+the flat block at long input wires, by up to 9.7 ps at ``rx_valid`` in 2.1 and 7.9 ps at
+``ahb_addr[3]`` in 2.0, both at SS. ``make views`` therefore compares each model with the block at
+every port and raises each hold check, and lowers each early clock-to-output arc, by the amount that
+it was looser, plus 0.2 ps. The header of each Liberty file lists these margins. ``make views-hold-check`` passed on the views of
+2.0 and 2.1: no hold check or early clock-to-output arc is looser than the block by more than 1 ps, at
+any port, in either mode, at SS, TT or FF.
+
+You therefore need no hold margin of your own at the block's ports, provided that you drive each input
+with a ``BUFx2_ASAP7_75t_R`` and load each output with about 4 fF, as the constraints assume. The
+margins were measured that way, and other drivers were not checked. Where another cell drives an input
+whose model pin capacitance is above 5 fF, time that input flat with the block's netlist and SPEF. Note that the early
+clock-to-output of ``ahb_rdata[16]`` in the functional models is 6 to 10 ps below the block's, which is
+on the safe side for hold.
+
 What the chip changes for 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -483,6 +503,45 @@ What the chip changes for 2.1
 * Balance the top's clock tree to the longer insertion delay of ``dsp_clk`` (197.1 ps at SS and 129.9 ps
   at FF).
 * Budget 75.4 mW per copy on the workload, and keep the glitch power above in the chip's margin.
+
+Choosing a release
+------------------
+
+Take release 2.0 for the chip. Release 2.1 has the same outline, pins, straps, constraints, port
+budgets and register map, and saves 1.04 mW per copy on the workload at TT, 16.6 mW for the 16 copies.
+It is not yet signed off, for two reasons:
+
+* Its whole sign-off run with the release bars failed on its own power goal (75.41 mW against 73.4),
+  which stays open (runs/release_2_1.rst). Every limit of the specification passed.
+* Its RTL adds 40 clock gates to the frozen RTL. Five of the six changed units are proved equal to
+  their frozen counterparts by the equivalence checker, but the LMS update and the whole block got no
+  answer, so the gating of the LMS unit's phasor stages rests on simulation alone
+  (runs/equivalence_2_1.rst).
+
+Release 2.1 also moves the ``dsp_clk`` insertion delay by about 16 ps at SS (see Clocks above), which
+your clock tree must follow if you change releases later.
+
+Both releases passed the checks that follow from their layouts alone. Sign-off's DRC ran on 171 of the
+228 windows of 2.0 and 173 of 2.1, every window that its draws reach, and the flow's deck ran on the
+SRAM band, all without a marker outside the stock rules (runs/drc_windows_2_0.rst,
+runs/drc_windows_2_1.rst). On a scratch copy of each, a live gate's function was moved onto a spare by
+metal alone with every release target held (runs/metal_trial_2_0.rst, runs/metal_trial_2_1.rst). The
+models of both carry the hold margins above.
+
+Budget the block's power as follows, per copy on the workload at TT. The sign-off figure holds no
+glitches. On release 2.0 the simulator's count of glitch transitions adds 6.05 mW and the router's own
+replay of the workload 7.0 mW (runs/power_2_1.rst), so a range is given. Glitch power was not measured
+on 2.1.
+
+=======  ===============  ==============  ===========================  ==========================
+Release  Sign-off figure  Of which SRAMs  With glitch power            16 copies
+=======  ===============  ==============  ===========================  ==========================
+2.0      76.4 mW          46.65 mW        82.5 to 83.4 mW              1,222 mW, 1,320 to 1,334 mW
+2.1      75.4 mW          46.65 mW        not measured                 1,206 mW
+=======  ===============  ==============  ===========================  ==========================
+
+The SRAM share is an estimate from their typical Liberty view, with the 3 mW per SRAM that the
+limits add for the drop.
 
 Flow results for the next blocks
 --------------------------------

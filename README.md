@@ -45,13 +45,13 @@ The figures come from the release run of 2.1 (run 28): `make release-2.1 THREADS
 
 ## What is closed and what is open
 
-Closed: the specification, the frozen RTL (commit 29d2b98) and its power variant in rtl/power/ (release 2.1), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1, 2.0 and 2.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. Release 2.0's margins come from its flow, with no ECO. Release 2.1's release run rebuilt the layouts of 1.0, 1.1 and 2.0 byte for byte, and its whole sign-off run failed only on the power goal, which is on signoff/pending. CI (`bash .ci/run`, with an empty HOME) runs ten steps, the power variant's function sign-off, flow, equivalence and four-state check among them (its last run is named in runs/release_2_1.rst).
+Closed: the specification, the frozen RTL (commit 29d2b98) and its power variant in rtl/power/ (release 2.1), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1, 2.0 and 2.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. Release 2.0's margins come from its flow, with no ECO. Release 2.1's release run rebuilt the layouts of 1.0, 1.1 and 2.0 byte for byte, and its whole sign-off run failed only on the power goal, which is on signoff/pending. The hand-off evidence for 2.0 and 2.1 (DRC over every window that sign-off's draws reach, the variant's equivalence, hold margins in the models, metal-only trials on flow-placed spares, and the comparison of all four releases' layout files with `make release-compare`) comes from the scripts of commit b32d59c, run on the layouts of 2.0 and 2.1 rebuilt byte for byte from commit 11a0b8d, and no layout was changed. The views of 2.0 and 2.1 are now written with the hold margins by `make views`, so they differ from the views of the release runs in the margins alone. CI (`bash .ci/run`, with an empty HOME) runs ten steps, the power variant's function sign-off, flow, equivalence and four-state check among them (its last run is named in runs/release_2_1.rst).
 
 Open:
 
 * Release 2.1's standard cells draw 28.75 mW on the workload, against the 26.8 mW asked, after three attempts (runs/power_2_1.rst). Clock gating saved about 0.97 mW, the flow's power recovery 0.066 mW, and other clock tree buffers and workload-priced placement nothing. The rest is datapath switching and registers that load in nearly every cycle. The goal stays on signoff/pending, so release 2.1 is not signed off with the release bars. The scratch settings of the workload-priced trial are not committed.
 * Glitch power is not in any sign-off figure. On release 2.0 it adds about 1.5 mW in the rotators, 1.65 mW in the filters and 6 mW in the block at TT, from one window of the workload at one corner (runs/power_2_1.rst). It was not measured on 2.1.
-* The RTL of the power variant was not proved equal to the frozen RTL: the equivalence checker found no partners for the gated registers. Its outputs were compared value for value with the frozen RTL's in all 12 testbench runs. Its placed netlist was proved equal to its own RTL.
+* The RTL of the power variant is proved equal to the frozen RTL in five of its six changed units (commit transfer, transmit history, tap products, NCO and echo power), with free registers from an 8-cycle reset and clock gates taken as enables (`make variant-equivalence`, runs/equivalence_2_1.rst). The LMS update, whose phasor stages load only when their input differs, and the whole block got no answer in any set-up tried, so they rest on the 12 testbench runs, in which every output equalled the frozen RTL's. A planted dropped load came out not equal. Its placed netlist was proved equal to its own RTL.
 * From the review of the clock gating (doc/design_review.rst): at a large frequency offset the NCO and phasor gates stay open (F6), scan capture cannot find a stuck-at-1 fault on a compared enable (F7), and in four-state simulation a phasor stage can hold X for a few cycles after a short power-up reset, with no output affected (F4).
 * In release 2.1 the port registers lie within 29.9 ps of the mean ``dsp_clk`` arrival (12.6 ps in 2.0), against the 50 ps bound of sign-off's clocks check, since the nested gates deepen the tree.
 * The planned size of about 50,000 placed instances is missed by about a quarter at two taps per group, the smallest allowed (runs/first_synthesis.rst). The specification gives the corrected size.
@@ -62,10 +62,11 @@ Open:
 * The two-edge floorplan (run 27t) routed with +38.4 ps of setup in the flow's final report, against +30.8 ps for the band, with the same share of congested gcells. It crowds the 320 receive-bus pins into 8 um of each side edge, so the band was kept, and run 27t was not signed off (runs/floorplan_2_0.rst). Run 24t used a scratch configuration that is not committed.
 * Release 2.0's drop on VDD rose to 1.46% from 1.23%, since the smaller die carries nine straps of each net where 1.x has ten, which leaves the chip 0.54% on VDD.
 * The SRAM has typical-only Liberty views, so SRAM timing (derated by 10%), SRAM power and the drop that rests on it are estimates.
-* Four mutant survivors, all clock gates (93 of the default draw, 3, 15 and 102 of seed 1), are equal in function by reasoning alone, without a proof.
-* DRC ran on part of the die's windows only: 173 of 308 of release 1.0 over seven draws, one draw of release 1.1, 113 of 228 of release 2.0 over four draws (runs/drc_windows_2_0.rst) and 100 of 228 of release 2.1 over three (runs/drc_windows_2_1.rst). The SRAMs are black boxes in DRC and LVS.
-* The models leave out the `-through`/`-to` exceptions between the clocks, and their clock-to-output arcs hold no derates. The three SPEF files are the same, because ASAP7 has one set of extraction rules. The arcs of 2.0 differ from 1.1's on the scan and bus ports (runs/views_2_0.rst).
-* The metal-only trial of 1.1 changes M1 by the lower enclosure of each new VIA12, because the cells' pins lie on M1 (runs/metal_trial_1_1.rst). No metal-only trial or frozen check was run on 2.0 or 2.1.
+* Four mutant survivors, all clock gates (93 of the default draw, 3, 15 and 102 of seed 1), are equal in function by reasoning alone. The equivalence checker gave no answer on any of them in the whole block within 900 s (`make survivor-equivalence`, runs/equivalence_2_1.rst).
+* Sign-off's DRC checked 171 of the 228 windows of release 2.0 over 18 draws and 173 of release 2.1 over 22, every window that appeared in the window lists of seeds 1 to 160, with no marker outside the stock rules (runs/drc_windows_2_0.rst, runs/drc_windows_2_1.rst). The rest lie over the SRAM band, which no draw reaches, and there only the project's own run of the flow's deck (`make drc-band`) checked them, also with no marker outside the stock rules. Release 1.0 had 173 of 308 windows checked over seven draws, and release 1.1 one draw. The SRAMs are black boxes in DRC and LVS.
+* The models leave out the `-through`/`-to` exceptions between the clocks, and their clock-to-output arcs hold no derates. The three SPEF files are the same, because ASAP7 has one set of extraction rules. The arcs of 2.0 differ from 1.1's on the scan and bus ports (runs/views_2_0.rst), and those of 2.1 from 2.0's at 444 ports, from its longer `dsp_clk` tree and slower port paths (runs/views_2_1.rst).
+* The router's models read up to 9.7 ps less hold than the block at long input wires. `make views` now adds a measured margin to each such check and early clock-to-output arc, and `make views-hold-check` passed on the views of 2.0 and 2.1 written again from their layouts: none is looser than the block by more than 1 ps, at any port, in both modes, at SS, TT and FF. The margins hold for the drivers and loads of the constraints alone (a `BUFx2` on each input and about 4 fF on each output).
+* A metal-only fix changes M1 by the lower enclosure of each new VIA12, because the cells' pins lie on M1 (runs/metal_trial_1_1.rst). On scratch copies of 2.0 and 2.1, a live AOI22 and NAND2 of the datapath were moved onto the nearest spare of their kind by metal alone, and sign-off's frozen, routing and timing checks, every release target and the equivalence check passed (runs/metal_trial_2_0.rst, runs/metal_trial_2_1.rst). The equivalence checker gave no answer on a copy with a spare's input miswired, so the trials do not show that it would find such a mistake, and the structure, DRC and LVS checks were not run on them.
 * `hresetn` reaches `ahb_readyout` and `ahb_resp` through logic alone.
 * The records of runs 0 to 17 name commits of the project's earlier history, which this repository does not hold (runs/runs.rst).
 
@@ -125,17 +126,23 @@ You need the installed place-and-route, synthesis, simulation and equivalence to
 | `make power-split` | a sign-off run's workload power by class and unit (`POWER_SIGNOFF` names the run) |
 | `make register-changes` | how often each register group takes a new value in the workload |
 | `make glitch` | the workload on a routed netlist with and without its delays, and the glitch power of the rotators and filters (`GLITCH_RELEASE` names the sign-off run) |
-| `make release-compare` | the layouts of 1.0, 1.1 and 2.0 in build against the sha256 of runs 20, 23 and 26 (tests/cases/releases.sha256) |
+| `make release-compare` | the layouts of 1.0, 1.1, 2.0 and 2.1 in build against the sha256 of runs 20, 23, 26 and 28 (tests/cases/releases.sha256; `RELEASE_LAYOUTS` limits it to some) |
+| `make drc-band` | the flow's DRC deck on 10 um tiles over the SRAM band of 2.0 or 2.1 (`DRC_BAND_RELEASE`), where sign-off's draws do not reach (`drc-band-rejects` plants a fault) |
 | `make congestion-map` | a variant's global-route demand against capacity per gcell, as a picture and a summary |
 | `make layer-rc-fit-compact` | the compact layout's layer RC table written again from runs 20 and 24 |
 | `make eco-hold-list` | the hold list written again from the endpoints of release 1.0 in every mode and corner |
 | `make eco-metal-trial` | a spare wired in by metal alone on a scratch copy of 1.1, with sign-off's frozen and routing checks |
+| `make eco-metal-trial-2.0`, `make eco-metal-trial-2.1` | a live gate's function moved onto a nearby spare by metal alone, on a scratch copy of 2.0 or 2.1, with the gate's timing before and after, sign-off's frozen, routing and timing checks, and the equivalence check against the release's RTL |
 | `make picture`, `make eco-pictures` | the layout pictures of 1.0, and of 1.1 with its added cells |
 | `make views` | the hand-off views: GDS, LEF, netlist, each mode's SDC, a Liberty model for each mode at SS, TT and FF, and SPEF for each corner (`VIEWS_FROM` and `VIEWS_OUT` choose the layout and folder) |
 | `make views-arcs` | the views' port arcs against the block's own timing |
+| `make views-hold-check` | fails where a model's hold or early clock-to-output arc is looser than the block by more than 1 ps, at every port, both modes, SS, TT and FF (`views-hold-check-rejects` plants one) |
 | `make layer-rc-check` | the flow's placement and global-route estimates against OpenRCX, within 5% on every routing layer |
 | `make stage-guards` | each stage's slack against the stage guard table |
 | `make mutant-proofs` | the proofs that mutant survivors are equal in function to the RTL |
+| `make variant-equivalence` | the power variant's changed units and then the whole block proved equal to the frozen RTL with the equivalence checker, in build/equivalence_variant |
+| `make variant-equivalence-rejects` | the same check on a variant unit with one load dropped, which must come out unequal |
+| `make survivor-equivalence` | the four clock-gate survivors of the mutant check against the frozen RTL with the equivalence checker |
 
 `eco/nearest_spare.py X Y [KIND ...]` names the nearest spare of each kind to a point of the die, from eco/spare_cells.txt (release 1.1) or, with `--table eco/spare_cells_compact.txt` or `eco/spare_cells_power.txt`, from release 2.0's or 2.1's. `build/` is where every result goes. Nothing in it is committed.
 
