@@ -521,7 +521,7 @@ It is not yet signed off, for two reasons:
 Release 2.1 also moves the ``dsp_clk`` insertion delay by about 16 ps at SS (see Clocks above), which
 your clock tree must follow if you change releases later.
 
-Both releases passed the checks that follow from their layouts alone. Sign-off's DRC ran on 171 of the
+Both releases have the same hand-off evidence beyond their release runs. Sign-off's DRC ran on 171 of the
 228 windows of 2.0 and 173 of 2.1, every window that its draws reach, and the flow's deck ran on the
 SRAM band, all without a marker outside the stock rules (runs/drc_windows_2_0.rst,
 runs/drc_windows_2_1.rst). On a scratch copy of each, a live gate's function was moved onto a spare by

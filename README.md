@@ -45,7 +45,7 @@ The figures come from the release run of 2.1 (run 28): `make release-2.1 THREADS
 
 ## What is closed and what is open
 
-Closed: the specification, the frozen RTL (commit 29d2b98) and its power variant in rtl/power/ (release 2.1), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1, 2.0 and 2.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. Release 2.0's margins come from its flow, with no ECO. Release 2.1's release run rebuilt the layouts of 1.0, 1.1 and 2.0 byte for byte, and its whole sign-off run failed only on the power goal, which is on signoff/pending. The hand-off evidence for 2.0 and 2.1 (DRC over every window that sign-off's draws reach, the variant's equivalence, hold margins in the models, metal-only trials on flow-placed spares, and the comparison of all four releases' layout files with `make release-compare`) comes from the scripts of commit b32d59c, run on the layouts of 2.0 and 2.1 rebuilt byte for byte from commit 11a0b8d, and no layout was changed. The views of 2.0 and 2.1 are now written with the hold margins by `make views`, so they differ from the views of the release runs in the margins alone. CI (`bash .ci/run`, with an empty HOME) runs ten steps, the power variant's function sign-off, flow, equivalence and four-state check among them (its last run is named in runs/release_2_1.rst).
+Closed: the specification, the frozen RTL (commit 29d2b98) and its power variant in rtl/power/ (release 2.1), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, and releases 1.0, 1.1, 2.0 and 2.1 below. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. Release 2.0's margins come from its flow, with no ECO. Release 2.1's release run rebuilt the layouts of 1.0, 1.1 and 2.0 byte for byte, and its whole sign-off run failed only on the power goal, which is on signoff/pending. The hand-off evidence for 2.0 and 2.1 (DRC over every window that sign-off's draws reach, the variant's equivalence, hold margins in the models, metal-only trials on flow-placed spares, and the comparison of all four releases' layout files with `make release-compare`) comes from the scripts of commit b32d59c, run on the layouts of 2.0 and 2.1 rebuilt byte for byte from commit 11a0b8d, and no layout was changed. The views of 2.0 and 2.1 are now written with the hold margins by `make views`, so they differ from the views of the release runs in the margins alone. CI (`bash .ci/run`, with an empty HOME) runs ten steps, the power variant's function sign-off, flow, equivalence and four-state check among them (its last run here, on a clean clone of commit 11b3de5, passed all ten steps in 1,010 s).
 
 Open:
 
