@@ -60,9 +60,9 @@ The ports over 5 ps:
 * Insertion delay arcs equal the block's latest or earliest register within 0.2 ps nominal. The
   differences of 4.5 to 11.7 ps in the rows are the block's derates.
 
-Not run here: the comparison of every port of 2.1 with 2.0. The earlier comparison of this layout with
-2.0 found 322 to 431 ports that moved by more than 5 ps, from the new layout, but its files were lost
-with the machine, and it was not run again in the time of the release.
+The figures above are those of the release run's models. The sections below replace the hold advice
+and the open cause of ``ahb_rdata[16]`` given there: the models now carry hold margins, and the
+comparison of every port of 2.1 with 2.0, which the release run did not make, follows.
 
 Hold and early arcs against the block
 -------------------------------------
