@@ -50,6 +50,8 @@ help:
 	@echo "make eco-hold-list  the hold list written again from the endpoints of release 1.0"
 	@echo "make eco-metal-trial  a spare wired in by metal alone on a scratch copy, with its sign-off check"
 	@echo "make release-1.1    the whole sign-off run of the ECO layout with the release bars, checks and views"
+	@echo "make release-2.0.1  release 2.0's layout rebuilt and compared, its whole sign-off run with the release bars,"
+	@echo "                    checks, views with hold margins, and its hand-off files against their committed list"
 	@echo "make ci-flow        CI: the flow through global placement, its gate and the floorplan check"
 	@echo "make final FROM=5_3_fillcell   restart one stage of the layout flow at one of its steps"
 	@echo "make orfs ORFS_TARGET=...      any target of the layout flow, without redoing synthesis"
@@ -492,9 +494,18 @@ VIEWS_LIBS_ff = $(PLATFORM_LIBS_FF)
 VIEWS_RUN = VIEWS_DB=$(abspath $(VIEWS_FROM)/6_final.odb) VIEWS_OUT=$(abspath $(VIEWS_OUT)) \
             VIEWS_RAW=$(abspath $(VIEWS_RAW)) $(PNR_RUN) $(abspath flow/scripts/views.tcl)
 
-# Hash the layout, so that the views are written again when it changes or another folder is named
+# Hash the layout, so that the views are written again when it changes. A views folder keeps the layout
+# folder that it was first written from, and refuses another, so that a later target on the folder that
+# leaves out VIEWS_FROM cannot write another layout's views into it.
 VIEWS_LAYOUT := $(VIEWS_WORK)/layout.sha256
+VIEWS_SOURCE := $(VIEWS_WORK)/layout_folder.txt
 $(VIEWS_LAYOUT): FORCE
+	@mkdir -p $(VIEWS_WORK)
+	@if [ -f $(VIEWS_SOURCE) ] && [ "$$(cat $(VIEWS_SOURCE))" != "$(abspath $(VIEWS_FROM))" ]; then \
+	    echo "views: FAIL, $(VIEWS_OUT) holds the views of $$(cat $(VIEWS_SOURCE)), not of $(abspath $(VIEWS_FROM)):" \
+	        "name VIEWS_FROM, or another VIEWS_OUT"; exit 1; \
+	fi
+	@echo "$(abspath $(VIEWS_FROM))" > $(VIEWS_SOURCE)
 	@flow/stamp.sh $@ $(addprefix $(VIEWS_FROM)/6_final.,odb def gds v)
 
 views: $(VIEWS_FILES)
@@ -1227,6 +1238,90 @@ release-2.1:
 	@verdict=$$(python3 -c "import json; print(json.load(open('$(RELEASE_2_1_OUT)/report.json'))['verdict'])"); \
 	echo "release 2.1: sign-off verdict with the release bars: $$verdict"; \
 	test "$$verdict" = PASS
+
+# ---------------------------------------------------------------------------------------------------
+# Release 2.0.1: the layout of release 2.0 unchanged, and its whole hand-off package written, checked and
+# compared with the committed list of its files in one run. The package is the views with their hold
+# margins and the table of spares. The first run of the target, with HANDOFF_WRITE=1, writes the list,
+# which is then committed; every later run compares its package with that list.
+
+.PHONY: release-2.0.1 handoff-list handoff-check handoff-check-rejects
+
+RELEASE_2_0_1_OUT := build/signoff/release_2_0_1
+HANDOFF_OUT := build/handoff_2_0_1
+HANDOFF_LIST ?= tests/cases/handoff_2_0_1.txt
+HANDOFF_FILES = $(notdir $(VIEWS_FILES)) $(TOP)_spares.txt
+HANDOFF_TITLE := Hand-off files of release 2.0.1 (the layout of release 2.0), from make release-2.0.1
+HANDOFF_WRITE ?= 0
+# The views' sessions run three at a time, at 4 threads each
+HANDOFF_VIEWS = $(MAKE) --no-print-directory -j 3 THREADS=4 VIEWS_FROM=$(COMPACT_RESULTS) VIEWS_OUT=$(HANDOFF_OUT)
+
+release-2.0.1:
+	@test -f $(HANDOFF_LIST) -o "$(HANDOFF_WRITE)" = 1 || \
+	    { echo "release 2.0.1: FAIL, no $(HANDOFF_LIST) to compare with (the first run writes it with HANDOFF_WRITE=1)"; exit 1; }
+	$(MAKE) --no-print-directory final picture VARIANT=compact
+	$(MAKE) --no-print-directory final VARIANT=power
+	$(MAKE) --no-print-directory final eco VARIANT=base
+	$(MAKE) --no-print-directory release-compare
+	@echo "$$(date -u +%FT%TZ) release 2.0.1: layouts of 1.0, 1.1, 2.0 and 2.1 equal to their releases; whole run with the release bars started" \
+	    >> $(COMPACT_OUT)/STATUS.txt
+	signoff run signoff/$(TOP)_compact.toml --release -j $(RELEASE_CORES) --out $(RELEASE_2_0_1_OUT)
+	@verdict=$$(python3 -c "import json; print(json.load(open('$(RELEASE_2_0_1_OUT)/report.json'))['verdict'])"); \
+	echo "release 2.0.1: sign-off verdict with the release bars: $$verdict"; test "$$verdict" = PASS
+	$(compact_checks)
+	$(HANDOFF_VIEWS) views
+	$(HANDOFF_VIEWS) views-hold-check
+	cp eco/spare_cells_compact.txt $(HANDOFF_OUT)/$(TOP)_spares.txt
+	$(MAKE) --no-print-directory $(if $(filter 1,$(HANDOFF_WRITE)),handoff-list,handoff-check)
+	$(MAKE) --no-print-directory handoff-check-rejects
+	@echo "$$(date -u +%FT%TZ) release 2.0.1: sign-off, own checks, views, their hold check and the hand-off list passed" \
+	    >> $(COMPACT_OUT)/STATUS.txt
+	@echo "release 2.0.1: layouts compared, sign-off with the release bars, 7 own checks, views, hold margins and hand-off files passed"
+
+# Write the list of the package's files (the reference run)
+handoff-list:
+	python3 scripts/handoff_list.py write $(HANDOFF_OUT) $(HANDOFF_FILES) --output $(HANDOFF_LIST) --title "$(HANDOFF_TITLE)"
+
+# Compare the package's files with the list
+handoff-check:
+	python3 scripts/handoff_list.py check $(HANDOFF_LIST) $(HANDOFF_OUT) $(HANDOFF_FILES)
+
+# Compare three altered copies of the package with the list: one with a hold value of a model changed
+# and one with a coordinate of the GDS changed, which the check must refuse by name, and one whose GDS
+# differs in its dates alone, which it must pass
+HANDOFF_REJECTS := build/handoff_rejects
+
+handoff-check-rejects:
+	@rm -rf $(HANDOFF_REJECTS) && mkdir -p $(HANDOFF_REJECTS)/model $(HANDOFF_REJECTS)/xy $(HANDOFF_REJECTS)/dates
+	@for case in model xy dates; do \
+	    for file in $(HANDOFF_FILES); do ln -s $(abspath $(HANDOFF_OUT))/$$file $(HANDOFF_REJECTS)/$$case/$$file; done; \
+	done
+	rm $(HANDOFF_REJECTS)/model/$(TOP)_func_ff.lib
+	python3 flow/scripts/views_margins.py --loosen rx_valid 1 $(HANDOFF_OUT)/$(TOP)_func_ff.lib \
+	    $(HANDOFF_REJECTS)/model/$(TOP)_func_ff.lib
+	rm $(HANDOFF_REJECTS)/xy/$(TOP).gds $(HANDOFF_REJECTS)/dates/$(TOP).gds
+	python3 scripts/handoff_list.py plant xy $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_REJECTS)/xy/$(TOP).gds
+	python3 scripts/handoff_list.py plant dates $(HANDOFF_OUT)/$(TOP).gds $(HANDOFF_REJECTS)/dates/$(TOP).gds
+	@for case in model xy; do \
+	    file=$$(test $$case = model && echo $(TOP)_func_ff.lib || echo $(TOP).gds); \
+	    if python3 scripts/handoff_list.py check $(HANDOFF_LIST) $(HANDOFF_REJECTS)/$$case $(HANDOFF_FILES) \
+	        > $(HANDOFF_REJECTS)/$$case.log 2>&1; then \
+	        echo "handoff-check-rejects: the check passed a package with $$file changed"; exit 1; \
+	    elif grep "^handoff_list: $$file: DIFFERS" $(HANDOFF_REJECTS)/$$case.log; then \
+	        echo "handoff-check-rejects: the changed $$file was refused, as it must be"; \
+	    else \
+	        tail -5 $(HANDOFF_REJECTS)/$$case.log; \
+	        echo "handoff-check-rejects: the check stopped without naming $$file"; exit 1; \
+	    fi; \
+	done
+	@if python3 scripts/handoff_list.py check $(HANDOFF_LIST) $(HANDOFF_REJECTS)/dates $(HANDOFF_FILES) \
+	    > $(HANDOFF_REJECTS)/dates.log 2>&1; then \
+	    grep "^handoff_list: $(TOP).gds: equal" $(HANDOFF_REJECTS)/dates.log; \
+	    echo "handoff-check-rejects: the GDS with other dates alone passed, as it must"; \
+	else \
+	    tail -5 $(HANDOFF_REJECTS)/dates.log; \
+	    echo "handoff-check-rejects: the check refused a GDS that differs in its dates alone"; exit 1; \
+	fi
 
 # ---------------------------------------------------------------------------------------------------
 # The flow's DRC deck on 10 um tiles of a release layout over the SRAM band. Sign-off's draws hold
