@@ -1323,6 +1323,30 @@ handoff-check-rejects:
 	    echo "handoff-check-rejects: the check refused a GDS that differs in its dates alone"; exit 1; \
 	fi
 
+# The list's script on a small package that the self-test writes, in CI, and the self-test on a copy of
+# the script whose SPEF method also drops the nets' lines, which it must refuse
+.PHONY: handoff-selftest handoff-selftest-rejects
+HANDOFF_SELFTEST := build/handoff_selftest
+
+handoff-selftest:
+	python3 tests/handoff/selftest.py $(HANDOFF_SELFTEST)/work
+
+handoff-selftest-rejects:
+	@mkdir -p $(HANDOFF_SELFTEST)/rejects
+	sed 's/sha.update(line)$$/sha.update(b"" if line.startswith(b"*D_NET") else line)/' scripts/handoff_list.py \
+	    > $(HANDOFF_SELFTEST)/rejects/handoff_list.py
+	@grep -q 'startswith(b"\*D_NET") else line' $(HANDOFF_SELFTEST)/rejects/handoff_list.py || \
+	    { echo "handoff-selftest-rejects: the fault was not planted"; exit 1; }
+	@if HANDOFF_SCRIPT=$(HANDOFF_SELFTEST)/rejects/handoff_list.py python3 tests/handoff/selftest.py \
+	    $(HANDOFF_SELFTEST)/rejects/work > $(HANDOFF_SELFTEST)/rejects/selftest.log 2>&1; then \
+	    echo "handoff-selftest-rejects: the self-test passed a script that ignores the SPEF's nets"; exit 1; \
+	elif grep 'FAIL, a SPEF capacitance changed' $(HANDOFF_SELFTEST)/rejects/selftest.log; then \
+	    echo "handoff-selftest-rejects: the script that ignores the SPEF's nets was refused, as it must be"; \
+	else \
+	    tail -5 $(HANDOFF_SELFTEST)/rejects/selftest.log; \
+	    echo "handoff-selftest-rejects: the self-test stopped without naming the changed SPEF"; exit 1; \
+	fi
+
 # ---------------------------------------------------------------------------------------------------
 # The flow's DRC deck on 10 um tiles of a release layout over the SRAM band. Sign-off's draws hold
 # windows of standard cells, whose rows end at y 73.7 um, so the tiles start a little south of that.

@@ -50,6 +50,8 @@ flow_lane() {
   step flow "equivalence of the power variant's placed netlist with its RTL" \
     make --no-print-directory ci-equivalence VARIANT=power $cores
   step flow "four-state reset check of the power variant's RTL" make --no-print-directory fourstate VARIANT=power
+  step flow "hand-off list on a small package, and its reject" \
+    make --no-print-directory handoff-selftest handoff-selftest-rejects
 }
 
 start=$SECONDS
@@ -62,7 +64,7 @@ wait $signoff_pid $flow_pid
 # Count the steps, and fail where a lane recorded fewer than it runs
 passed=$(grep -c '^passed ' "$results")
 failed=$(grep -c '^FAILED ' "$results")
-expected=10
+expected=11
 if ((passed + failed != expected)); then
   echo "ci: $((passed + failed)) of $expected steps reported a result"
   failed=$((failed + expected - passed - failed))
