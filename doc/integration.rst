@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Four layouts are released, and the section Choosing a release says which the chip should take. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Release 2.1 lays out the power variant of the RTL on the outline of 2.0, and its own section gives what differs from 2.0. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
+The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Four layouts are released, and release 2.0.1 is the hand-off package of the layout of 2.0. The section Choosing a release says which the chip should take. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Release 2.1 lays out the power variant of the RTL on the outline of 2.0, and its own section gives what differs from 2.0. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
 
 Outline and pins
 ----------------
@@ -354,7 +354,8 @@ Views
 
 ``make release-2.0`` writes the views of 2.0 into ``build/views_2_0`` (``make views
 VIEWS_FROM=build/flow/results/asap7/echo_canceller/compact VIEWS_OUT=build/views_2_0`` alone), in the
-same sessions and with the same files as for 1.1. Their check passed in both modes. The arcs of the same
+same sessions and with the same files as for 1.1. The views of the release run of 2.0 (run 26) carry no
+hold margins and are superseded by those of release 2.0.1 (see Choosing a release). Their check passed in both modes. The arcs of the same
 ports differ from those of 1.1, and runs/views_2_0.rst gives each difference above 5 ps with its cause.
 Three matter to the chip:
 
@@ -481,12 +482,19 @@ Hold margins at the ports
 
 The router's models show the wire between an input pin and its first cell as a lumped pin load, and
 also keep that wire's delay inside the hold check. A chip timed with them read more hold slack than
-the flat block at long input wires, by up to 9.7 ps at ``rx_valid`` in 2.1 and 7.9 ps at
-``ahb_addr[3]`` in 2.0, both at SS. ``make views`` therefore compares each model with the block at
+the flat block at long input wires, by up to 9.7 ps at ``rx_valid`` in 2.1, 7.9 ps at
+``ahb_addr[3]`` in 2.0 and 14.2 ps at ``rx_data[58]`` in 1.1, all at SS (runs/release_2_0_1.rst). ``make views`` therefore compares each model with the block at
 every port and raises each hold check, and lowers each early clock-to-output arc, by the amount that
 it was looser, plus 0.2 ps. The header of each Liberty file lists these margins. ``make views-hold-check`` passed on the views of
-2.0 and 2.1: no hold check or early clock-to-output arc is looser than the block by more than 1 ps, at
-any port, in either mode, at SS, TT or FF.
+2.0.1 in its release runs, and on the views of 1.1 and 2.1 as ``make views`` now writes them: no hold
+check or early clock-to-output arc is looser than the block by more than 1 ps, at any port, in either
+mode, at SS, TT or FF.
+
+The views that the release runs of 1.0, 1.1, 2.0 and 2.1 wrote carry none of these margins. Release
+2.0.1 replaces those of 2.0. No release of 1.x or 2.1 is cut again: if you take 1.1 or 2.1, write its
+views with ``make views`` at commit 91658de or later (``VIEWS_FROM`` naming the layout folder, as under
+Views above), whose models carry the margins, and not the models of its release run, which read up
+to 14.2 ps (1.1, ``rx_data``) and 9.7 ps (2.1, ``rx_valid``) more hold slack than the block.
 
 You therefore need no hold margin of your own at the block's ports, provided that you drive each input
 with a ``BUFx2_ASAP7_75t_R`` and load each output with about 4 fF, as the constraints assume. The
@@ -507,9 +515,65 @@ What the chip changes for 2.1
 Choosing a release
 ------------------
 
-Take release 2.0 for the chip. Release 2.1 has the same outline, pins, straps, constraints, port
-budgets and register map, and saves 1.04 mW per copy on the workload at TT, 16.6 mW for the 16 copies.
-It is not yet signed off, for two reasons:
+Take release 2.0.1 for the chip: the layout of release 2.0, unchanged, with the hand-off package
+that its release run wrote, checked and signed off (runs/release_2_0_1.rst). To rebuild it, check out
+commit 91658de or any later commit, make ``build/`` an empty folder, and run ``make release-2.0.1
+THREADS=8``. The run rebuilds the layouts of all four releases and compares them with their release
+runs, runs the whole sign-off run of 2.0's layout with the release bars (``SIGNOFF PASS``, 29 checks),
+the project's seven scripts, the views with their checks, and compares the package in
+``build/handoff_2_0_1`` with tests/cases/handoff_2_0_1.txt. It stops on the first failure.
+
+Only the timing models differ from the views of the release run of 2.0, which they supersede. The
+GDS, LEF, netlist, SDC files and SPEF are those that commit af5e50d writes from the same layout, and
+the raw models equal that commit's byte for byte. Each model then has its hold checks raised, and its
+early clock-to-output arcs lowered, by the margins in its header. At SS in the functional mode
+(runs/release_2_0_1.rst gives each port group at SS and FF):
+
+==============  =====  ====================================
+Ports           Count  Hold check raised by, largest
+==============  =====  ====================================
+``ahb_addr``    12     8.1 ps (``ahb_addr[3]``), 7 ports by 1 ps or more
+``rx_data``     160    5.5 ps, 74 ports by 1 ps or more
+``dsp_rst_n``   1      4.9 ps
+``rx_valid``    1      4.8 ps
+``ahb_wdata``   21     4.5 ps, 9 ports by 1 ps or more
+``ahb_write``   1      3.9 ps
+``scan_in``     16     2.2 ps, 4 ports by 1 ps or more
+``tx_symbols``  16     1.9 ps, 15 ports by 1 ps or more
+==============  =====  ====================================
+
+The other inputs moved by under 1 ps, and early clock-to-output arcs by 0.9 ps at most (``out_data``
+at SS). At FF the margins are about 10% smaller (7.2 ps at ``ahb_addr[3]``). The shift models carry the
+same, and 0.5 to 0.8 ps on ``scan_en``. Every other figure of release 2.0 in these notes holds for
+2.0.1.
+
+The package has 15 files. Compare yours with the list, from the repository's top folder, with
+``python3 scripts/handoff_list.py check tests/cases/handoff_2_0_1.txt FOLDER``. Eleven are compared
+byte for byte. The GDS is compared with the date words of its BGNLIB and BGNSTR records set to zero,
+and the SPEF files without their ``*DATE`` line, since both hold the time at which they were written::
+
+    a9e8129004ba756daa2ce5e69a0137362c032e47e53e43acc7fabde64d2405e6  gds-dates  echo_canceller.gds
+    a2c282e600553569a717bc6e0804435fe7ea3c25807c602305fcadafb511a832  bytes      echo_canceller.lef
+    984283a50586e350d79e6610c31c95082e4664e883e377d53e45f40fe231023d  bytes      echo_canceller.v
+    f61c68ddfb7133e59ec6b0b315c1012cf0a1279e1285a79b2fa05dd8e126ba65  bytes      echo_canceller_func.sdc
+    9251de90e29525d9656b2f250d6660e8074be05b17b8e0d28960b9808cecee8f  bytes      echo_canceller_shift.sdc
+    0e5ff542b0cbc602c3b8fdcfc1a8a26e39141138463ced22610a11b0eb7b8d28  spef-date  echo_canceller_ss.spef
+    0e5ff542b0cbc602c3b8fdcfc1a8a26e39141138463ced22610a11b0eb7b8d28  spef-date  echo_canceller_tt.spef
+    0e5ff542b0cbc602c3b8fdcfc1a8a26e39141138463ced22610a11b0eb7b8d28  spef-date  echo_canceller_ff.spef
+    8faaf9b25801f2c738806e44c335174f3b203ddbbd355b3db9f3ec470f053242  bytes      echo_canceller_func_ss.lib
+    13f8f26d6e3069a9f4b225cd188f4623298f5ccc0c1764ca211871dba3ae3e35  bytes      echo_canceller_func_tt.lib
+    6932a12fcd16d3ee18ec1d56554fbee1d57fa5ea39837e8e02986212b03721a3  bytes      echo_canceller_func_ff.lib
+    a1fe5f6678e1b7310855bd7d3a60690c111d4f39110f8235183a7b838d199471  bytes      echo_canceller_shift_ss.lib
+    ed53ad55b72134433cee5d8c24e8d9e006fa0a9064f816f0b86590fcb1ef00fe  bytes      echo_canceller_shift_tt.lib
+    66a16c4c7ebb1436af033460b302835fe592b3a08d4d5fe8a8a72fb5ceca19e5  bytes      echo_canceller_shift_ff.lib
+    8715ce1e9c0ed055958ccd16cc3e0053b77981bd3720c93f2d6acb974a037b58  bytes      echo_canceller_spares.txt
+
+``echo_canceller_spares.txt`` is eco/spare_cells_compact.txt, the table of 2.0's spares (see Spare cells
+under Release 2.0).
+
+Release 2.1 has the same outline, pins, straps, constraints, port budgets and register map as 2.0, and
+saves 1.04 mW per copy on the workload at TT, 16.6 mW for the 16 copies. It is not yet signed off, for
+two reasons:
 
 * Its whole sign-off run with the release bars failed on its own power goal (75.41 mW against 73.4),
   which stays open (runs/release_2_1.rst). Every limit of the specification passed.
@@ -526,7 +590,8 @@ Both releases have the same hand-off evidence beyond their release runs. Sign-of
 SRAM band, all without a marker outside the stock rules (runs/drc_windows_2_0.rst,
 runs/drc_windows_2_1.rst). On a scratch copy of each, a live gate's function was moved onto a spare by
 metal alone with every release target held (runs/metal_trial_2_0.rst, runs/metal_trial_2_1.rst). The
-models of both carry the hold margins above.
+models of 2.0.1 carry the hold margins above; those of 2.1 carry them only as ``make views`` now
+writes them.
 
 Budget the block's power as follows, per copy on the workload at TT. The sign-off figure holds no
 glitches. On release 2.0 the simulator's count of glitch transitions adds 6.05 mW and the router's own

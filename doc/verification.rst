@@ -380,6 +380,15 @@ Make target               What it holds                               Planted fa
                           OpenRCX on every routing layer              M4 at -14.4% and M6 at -6.5%
 ``stage-guards``          each stage's setup and hold slack at or     ``tests/cases/lower_cts_setup.py`` (clock tree
                           above flow/stage_guards.txt                 setup 1 ps below its guard): refused
+``views-hold-check``      no hold check or early clock-to-output      the hold checks of ``rx_valid`` lowered by 6 ps
+                          arc of a model looser than the flat block   in the fast functional model: refused
+                          by more than 1 ps, at every port
+``handoff-check``         every hand-off file of release 2.0.1        a model's hold checks lowered by 1 ps and a
+                          equal to tests/cases/handoff_2_0_1.txt      GDS coordinate moved: refused; a GDS with
+                          (GDS without dates, SPEF without            other dates alone: passed (runs 29 and 30)
+                          ``*DATE``)
+``handoff-selftest``      the list's script on a small package of     a copy of the script that ignores the SPEF's
+                          its own, in CI                              nets: refused
 ========================  ==========================================  ==============================================
 
 The layer RC check leaves out clock nets (reported, not judged), nets with no estimated wire, and resistance (reported, not judged). Its planted fault estimates from the saved guides rather than in the flow, which reads about 2% lower on every layer than the flow's own estimate; the M4 fault is far outside that.

@@ -42,6 +42,8 @@ run25   final   +30.8     0       +40.2      +16.1      0         0    20,969   
 run26   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     release 2.0, run 25 rebuilt; SIGNOFF PASS
 run27t  final   +38.4     0       +35.1      +16.4      0         0    20,969      67,632     run 25 with the SRAMs on two edges (trial)
 run28   final   +29.2     0       +38.0      +15.1      0         0    20,969      68,899     release 2.1 (c8b4aed); FAIL: power goal
+run29   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     release 2.0.1 (a0072c3), 2.0 rebuilt; PASS
+run30   final   +30.8     0       +40.2      +16.1      0         0    20,969      67,471     release 2.0.1 again (91658de); PASS
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -67,3 +69,4 @@ The records:
 * release_2_0.rst, signoff_release_2_0_excerpt.txt and timing_release_2_0_excerpt.txt: run 26, the release run of 2.0 from a clean checkout, with the whole sign-off run at the release bars and the rebuilt layouts of 1.0 and 1.1.
 * flow_results_2_0.rst, layer_rc_check_run24.txt and stage_guards_run24.txt: the layer RC and stage guard tables of 1.x tested on run 24, the first compact run, and their refit for the compact layout.
 * release_2_1.rst, signoff_release_2_1_excerpt.txt, timing_release_2_1_excerpt.txt, views_2_1.rst, drc_windows_2_1.rst and layout_2_1.png: run 28, the release run of 2.1 from a clean checkout, with the whole sign-off run at the release bars, the own scripts, the views with every port's arcs, and the rebuilt layouts of 1.0, 1.1 and 2.0.
+* release_2_0_1.rst, signoff_release_2_0_1_excerpt.txt, timing_release_2_0_1_excerpt.txt and views_hold_2_0_1.txt: runs 29 and 30, the release runs of 2.0.1 from two clean checkouts, with the whole sign-off run of 2.0's layout at the release bars, the views with their hold margins, the hand-off files against their list, and the hold optimism of the views of 1.1 and 2.1.
