@@ -361,8 +361,8 @@ Three matter to the chip:
 
 * ``rx_valid`` and ``ahb_addr[2]`` now reach their first cell over about 80 um of wire, so their pins
   present 11.7 and 11.9 fF, and a ``BUFx2`` driving them takes about 30 ps more at SS. The router's
-  models gave such wires as a lumped load and read up to 7.9 ps less hold than the block does flat
-  (``ahb_addr[3]`` at SS). The released models now carry a margin on every such check (see Hold
+  models gave such wires as a lumped load and asked up to 7.9 ps less hold than the block does flat
+  (``ahb_addr[3]`` at SS). The models of release 2.0.1 carry a margin on every such check (see Hold
   margins at the ports under Release 2.1).
 * The scan chains were stitched again on the new placement, so ``scan_in[0]`` asks 83.4 ps of setup
   at SS where 1.1 asked 19.1, and ``scan_out[0]`` arrives 20.1 ps earlier at FF. Both are within the

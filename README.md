@@ -45,7 +45,7 @@ The figures come from the release run of 2.1 (run 28): `make release-2.1 THREADS
 
 ## What is closed and what is open
 
-Closed: the specification, the frozen RTL (commit 29d2b98) and its power variant in rtl/power/ (release 2.1), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, releases 1.0, 1.1, 2.0 and 2.1 below, and release 2.0.1, whose two release runs (runs 29 and 30, from clean checkouts of commits a0072c3 and 91658de) rebuilt all four layouts equal to their release lists, gave `SIGNOFF PASS` (29 checks) on 2.0's layout with the release bars, wrote its views with hold margins that `views-hold-check` passed, and found all 15 hand-off files equal to tests/cases/handoff_2_0_1.txt. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. Release 2.0's margins come from its flow, with no ECO. Release 2.1's release run rebuilt the layouts of 1.0, 1.1 and 2.0 byte for byte, and its whole sign-off run failed only on the power goal, which is on signoff/pending. The hand-off evidence for 2.0 and 2.1 (DRC over every window that sign-off's draws reach, the variant's equivalence, hold margins in the models, metal-only trials on flow-placed spares, and the comparison of all four releases' layout files with `make release-compare`) comes from the scripts of commit b32d59c, run on the layouts of 2.0 and 2.1 rebuilt byte for byte from commit 11a0b8d, and no layout was changed. The views of 1.1 and 2.1 are now written with the hold margins by `make views`, so they differ from the views of their release runs in the margins alone, and those of 2.0 are superseded by 2.0.1's. CI (`bash .ci/run`, with an empty HOME) runs ten steps, the power variant's function sign-off, flow, equivalence and four-state check among them (its last run here, on a clean clone of commit 11b3de5, passed all ten steps in 1,010 s).
+Closed: the specification, the frozen RTL (commit 29d2b98) and its power variant in rtl/power/ (release 2.1), the testbench with 12 runs (locked since release 1.1), the flow from RTL to GDS with timing met at SS, TT and FF in both modes, releases 1.0, 1.1, 2.0 and 2.1 below, and release 2.0.1, whose two release runs (runs 29 and 30, from clean checkouts of commits a0072c3 and 91658de) rebuilt all four layouts equal to their release lists, gave `SIGNOFF PASS` (29 checks) on 2.0's layout with the release bars, wrote its views with hold margins that `views-hold-check` passed, and found all 15 hand-off files equal to tests/cases/handoff_2_0_1.txt. The flow's final report reads the OpenRCX extraction that sign-off uses, at each corner, and agrees with sign-off within 0.1 ps (runs/runs.rst). The drop is judged by sign-off's ir check alone. Release 2.0's margins come from its flow, with no ECO. Release 2.1's release run rebuilt the layouts of 1.0, 1.1 and 2.0 byte for byte, and its whole sign-off run failed only on the power goal, which is on signoff/pending. The hand-off evidence for 2.0 and 2.1 (DRC over every window that sign-off's draws reach, the variant's equivalence, hold margins in the models, metal-only trials on flow-placed spares, and the comparison of all four releases' layout files with `make release-compare`) comes from the scripts of commit b32d59c, run on the layouts of 2.0 and 2.1 rebuilt byte for byte from commit 11a0b8d, and no layout was changed. The views of 1.1 and 2.1 are now written with the hold margins by `make views`, so they differ from the views of their release runs in the margins alone, and those of 2.0 are superseded by 2.0.1's. CI (`bash .ci/run`, with an empty HOME) runs eleven steps, the power variant's function sign-off, flow, equivalence and four-state check and the hand-off list's self-test among them (its last run here, on a clean clone of commit f8f7958, passed all eleven steps in 880 s).
 
 Open:
 
@@ -65,7 +65,7 @@ Open:
 * Four mutant survivors, all clock gates (93 of the default draw, 3, 15 and 102 of seed 1), are equal in function by reasoning alone. The equivalence checker gave no answer on any of them in the whole block within 900 s (`make survivor-equivalence`, runs/equivalence_2_1.rst).
 * Sign-off's DRC checked 171 of the 228 windows of release 2.0 over 18 draws and 173 of release 2.1 over 22, every window that appeared in the window lists of seeds 1 to 160, with no marker outside the stock rules (runs/drc_windows_2_0.rst, runs/drc_windows_2_1.rst). The rest lie over the SRAM band, which no draw reaches, and there only the project's own run of the flow's deck (`make drc-band`) checked them, also with no marker outside the stock rules. Release 1.0 had 173 of 308 windows checked over seven draws, and release 1.1 one draw. The SRAMs are black boxes in DRC and LVS.
 * The models leave out the `-through`/`-to` exceptions between the clocks, and their clock-to-output arcs hold no derates. The three SPEF files are the same, because ASAP7 has one set of extraction rules. The arcs of 2.0 differ from 1.1's on the scan and bus ports (runs/views_2_0.rst), and those of 2.1 from 2.0's at 444 ports, from its longer `dsp_clk` tree and slower port paths (runs/views_2_1.rst).
-* The router's models read up to 14.2 ps (1.1, `rx_data[58]`), 7.9 ps (2.0, `ahb_addr[3]`) and 9.7 ps (2.1, `rx_valid`) less hold than the block at long input wires, at SS. `make views` now adds a measured margin to each such check and early clock-to-output arc, and `make views-hold-check` passed on 2.0.1's views in its release runs and on those of 1.1 and 2.1 written again from their layouts: none is looser than the block by more than 1 ps, at any port, in both modes, at SS, TT and FF (runs/release_2_0_1.rst). The views that the release runs of 1.0, 1.1, 2.0 and 2.1 wrote carry no margin, and no release of 1.x or 2.1 is cut again: a chip that takes 1.1 or 2.1 must write its views with `make views` at commit 91658de or later. The margins hold for the drivers and loads of the constraints alone (a `BUFx2` on each input and about 4 fF on each output), and rise and fall share one margin.
+* The router's models read up to 14.2 ps (1.1, `rx_data[58]`), 7.9 ps (2.0, `ahb_addr[3]`) and 9.7 ps (2.1, `rx_valid`) more hold slack than the flat block at long input wires, at SS. `make views` now adds a measured margin to each such check and early clock-to-output arc, and `make views-hold-check` passed on 2.0.1's views in its release runs and on those of 1.1 and 2.1 written again from their layouts: none is looser than the block by more than 1 ps, at any port, in both modes, at SS, TT and FF (runs/release_2_0_1.rst). The views that the release runs of 1.0, 1.1, 2.0 and 2.1 wrote carry no margin, and no release of 1.x or 2.1 is cut again: a chip that takes 1.1 or 2.1 must write its views with `make views` at commit 91658de or later. The margins hold for the drivers and loads of the constraints alone (a `BUFx2` on each input and about 4 fF on each output), and rise and fall share one margin.
 * Release 2.0.1's database is compared with a rebuild of 2.0 from commit 11a0b8d, since run 26 did not record its digest; its DEF and netlist equal run 26's. The GDS and SPEF of the hand-off package hold the time at which they were written, so they are compared by content (the GDS without its date words, the SPEF without its `*DATE` line), not byte for byte. CI runs the list's script only on a small package of its own (`make handoff-selftest` and its reject); the list of 2.0.1 and `handoff-check-rejects` need a release build and run in the release runs alone.
 * A metal-only fix changes M1 by the lower enclosure of each new VIA12, because the cells' pins lie on M1 (runs/metal_trial_1_1.rst). On scratch copies of 2.0 and 2.1, a live AOI22 and NAND2 of the datapath were moved onto the nearest spare of their kind by metal alone, and sign-off's frozen, routing and timing checks, every release target and the equivalence check passed (runs/metal_trial_2_0.rst, runs/metal_trial_2_1.rst). The equivalence checker gave no answer on a copy with a spare's input miswired, so the trials do not show that it would find such a mistake, and the structure, DRC and LVS checks were not run on them.
 * `hresetn` reaches `ahb_readyout` and `ahb_resp` through logic alone.
