@@ -247,9 +247,9 @@ to 14.2 ps more hold slack than the block at the ``rx_data`` inputs, and carry n
 1.x is cut. ``make views`` at this commit writes 1.1's views with the margins.
 
 While these views were written, ``views-hold-check`` on build/views_1_1 without ``VIEWS_FROM`` would
-have written the views of 1.0 into that folder, since ``VIEWS_FROM`` defaults to the base layout. An
-earlier session had overwritten build/views_2_0 and build/views_2_1 that way, after their records were
-written. A views folder now keeps the layout folder that it was first written from, and refuses
+have written the views of 1.0 into that folder, since ``VIEWS_FROM`` defaults to the base layout. The
+development build's build/views_2_0 and build/views_2_1 had been overwritten that way, after their
+records were written. A views folder now keeps the layout folder that it was first written from, and refuses
 another. It refused that call::
 
     views: FAIL, build/views_1_1 holds the views of /work/main/build/flow/results/asap7/echo_canceller/eco, not of /work/main/build/flow/results/asap7/echo_canceller/base: name VIEWS_FROM, or another VIEWS_OUT
