@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Four layouts are released, and release 2.0.1 is the hand-off package of the layout of 2.0. The section Choosing a release says which the chip should take. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Release 2.1 lays out the power variant of the RTL on the outline of 2.0, and its own section gives what differs from 2.0. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
+The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Four layouts are released, and release 2.0.1 is the hand-off package of the layout of 2.0. The section Choosing a release says which the chip should take. The release history gives what changed in each release, how it was signed off and how to rebuild it, and lists what is still open. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Release 2.1 lays out the power variant of the RTL on the outline of 2.0, and its own section gives what differs from 2.0. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
 
 Outline and pins
 ----------------
@@ -650,3 +650,37 @@ The layer RC table replaces the kit's, which on run 18 estimated signal capacita
 Run 18 repeated the layout of run 17 and was not signed off again, so its losses are counted against the sign-off run of run 17. Run 19's own losses set most guards, so run 19 meets them by construction.
 
 The compact outline of release 2.0 was the first independent test of both tables (runs/flow_results_2_0.rst). On run 24, the first compact run, built with both tables unchanged, the stage guards passed, and every routing layer's capacitance lay within 3.1% of OpenRCX. The placement estimate read 7.5% low and failed, because the global routes in the fuller rows ran 9.1% longer than the placement estimate, against 4.0% on 1.x. The layer rows carry over to another density, and the placement wire does not. The compact layout therefore reads its own table, flow/layer_rc_compact.tcl (``make layer-rc-fit-compact``): the capacitance rows of 1.x, resistance refitted on run 20 with the kit's via values, which its check holds to 10% on every routing layer, and a placement wire fitted on runs 20 and 24. It also has its own guard table, flow/stage_guards_compact.txt, because its flow repairs setup again after the clock tree, so that setup at placement no longer bounds sign-off. Both rows that changed rest partly on the derivative, which no longer tests them. A block at another density should fit its placement wire on its own first routed run.
+
+Targets for the layout and its measurements
+-------------------------------------------
+
+The README lists the commands that build a release and its views. The targets below measure a built
+layout, or prepare the ECO of a later release. Each reads the layouts in build/ and writes beside them.
+
+==================================================  ===================================================================
+Make target                                         What it does
+==================================================  ===================================================================
+``power-split``                                     a sign-off run's workload power by class and unit
+                                                    (``POWER_SIGNOFF`` names the run)
+``register-changes``                                how often each register group takes a new value in the workload
+``glitch``                                          the workload on a routed netlist with and without its delays, and
+                                                    the glitch power of the rotators and filters
+                                                    (``GLITCH_RELEASE`` names the sign-off run)
+``congestion-map``                                  a variant's global-route demand against capacity per gcell, as a
+                                                    picture and a summary
+``layer-rc-fit-compact``                            the compact layout's layer RC table written again from runs 20
+                                                    and 24
+``eco-hold-list``                                   the hold list written again from the endpoints of release 1.0 in
+                                                    every mode and corner
+``eco-metal-trial``                                 a spare wired in by metal alone on a scratch copy of 1.1, with
+                                                    sign-off's frozen and routing checks
+``eco-metal-trial-2.0``, ``eco-metal-trial-2.1``    a live gate's function moved onto a nearby spare by metal alone,
+                                                    on a scratch copy of 2.0 or 2.1, with the gate's timing before
+                                                    and after, sign-off's frozen, routing and timing checks, and the
+                                                    equivalence check against the release's RTL
+``picture``, ``eco-pictures``                       the layout pictures of 1.0, and of 1.1 with its added cells
+==================================================  ===================================================================
+
+The checks with a planted fault, among them ``release-compare``, ``drc-band``, ``layer-rc-check`` and
+``stage-guards``, are listed in the verification guide, section Flow checks, and the proofs of the RTL
+in its section Proofs.

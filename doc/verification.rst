@@ -295,6 +295,20 @@ File                                        Contents
 ``tests/cases/mutant_*.patch``              planted mutants for ``make mutant-proofs-rejects``
 ==========================================  ==============================================================
 
+Three targets run the equivalence checker on the RTL, outside CI. An undecided proof fails each of them, so ``variant-equivalence`` and ``survivor-equivalence`` fail as things stand: the LMS update, the whole block and the four survivors got no answer (release history, section Open items).
+
+=================================  ==================================================================
+Make target                        What it proves
+=================================  ==================================================================
+``variant-equivalence``            the power variant's changed units, then the whole block, equal to
+                                   the frozen RTL, in build/equivalence_variant
+                                   (runs/equivalence_2_1.rst)
+``variant-equivalence-rejects``    the same check on a variant unit with one load dropped, which must
+                                   come out unequal
+``survivor-equivalence``           the four clock-gate survivors of the mutant check against the
+                                   frozen RTL
+=================================  ==================================================================
+
 Scan shift simulation
 ---------------------
 
@@ -389,6 +403,14 @@ Make target               What it holds                               Planted fa
                           ``*DATE``)
 ``handoff-selftest``      the list's script on a small package of     a copy of the script that ignores the SPEF's
                           its own, in CI                              nets: refused
+``release-compare``       the layouts of 1.0, 1.1, 2.0 and 2.1 in     a line added to a copy of the 1.1 netlist:
+                          build against the SHA-256 of their release  refused
+                          runs (tests/cases/releases.sha256;
+                          ``RELEASE_LAYOUTS`` limits it to some)
+``drc-band``              the flow's DRC deck on 10 um tiles over     an M3 wire 10 nm wide in the first tile:
+                          the SRAM band of 2.0 or 2.1                 reported outside the stock rules
+                          (``DRC_BAND_RELEASE``), where sign-off's
+                          draws do not reach
 ========================  ==========================================  ==============================================
 
 The layer RC check leaves out clock nets (reported, not judged), nets with no estimated wire, and resistance (reported, not judged). Its planted fault estimates from the saved guides rather than in the flow, which reads about 2% lower on every layer than the flow's own estimate; the M4 fault is far outside that.
