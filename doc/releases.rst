@@ -249,7 +249,7 @@ alone. Those of 2.0 are superseded by 2.0.1's.
 
 CI (``bash .ci/run``, with an empty HOME) runs eleven steps. Among them are the power variant's function
 sign-off, flow, equivalence and four-state check, and the hand-off list's self-test. Its last run here,
-on a clean clone of commit f8f7958, passed all eleven steps in 880 s.
+on a clean clone of commit d0c8824, passed all eleven steps in 814 s.
 
 Open items
 ----------
