@@ -33,7 +33,7 @@ The chip takes release 2.0.1, the layout of release 2.0 with its hand-off packag
 
 ## Releases
 
-Each figure comes from that release's release run, from a clean checkout with an empty build folder. Power is on the workload at TT, SRAMs plus standard cells. The SRAM share is an estimate from their typical view.
+Each figure comes from that release's release run, from a clean checkout with an empty build folder. Power is on the workload at TT. Of it, the SRAMs take about 46.7 mW in every release, an estimate from their typical view plus the 3 mW per SRAM that the limits add.
 
 | | 1.0 | 1.1 | 2.0 | 2.1 | 2.0.1 |
 |---|---|---|---|---|---|
@@ -43,7 +43,7 @@ Each figure comes from that release's release run, from a clean checkout with an
 | Placed cells | 63,681 | 65,071 | 65,992 | 68,899 | 65,992 |
 | Setup, SS / TT / FF (ps) | +11.1 / +139.1 / +179.0 | +10.8 / +139.1 / +179.0 | +30.9 / +138.3 / +177.8 | +29.2 / +138.6 / +179.0 | +30.9 / +138.3 / +177.8 |
 | Hold, SS / TT / FF (ps) | +21.6 / +13.3 / +6.9 | +29.4 / +19.6 / +12.9 | +40.2 / +26.2 / +16.2 | +38.0 / +25.8 / +15.1 | +40.2 / +26.2 / +16.2 |
-| Power (mW) | 46.65 + 30.46 | 46.65 + 30.53 | 46.65 + 29.79 | 46.65 + 28.75 | 46.65 + 29.79 |
+| Power (mW) | 77.1 | 77.2 | 76.4 | 75.4 | 76.4 |
 | Drop, VDD / VSS | 1.23% / 1.28% | 1.23% / 1.28% | 1.46% / 1.07% | 1.46% / 1.07% | 1.46% / 1.07% |
 | Sign-off, release bars | PASS | PASS | PASS | FAIL, power goal | PASS |
 
