@@ -43,13 +43,18 @@ if [ -n "$damage" ]; then
     damage=$(readlink -f "$damage")
 fi
 
-# Say whether the RTL was edited after the placed database was written
+# Say whether the RTL was edited after the placed database was written. A released layout is older
+# than any new checkout, so its proof takes the digests of the layout instead (EQUIV_AGE_NOTE=0).
 db_time=$(date -u -r "$db" +%FT%TZ)
 stale=()
-for source in $EQUIV_SOURCES; do
-    [ "$source" -nt "$db" ] && stale+=("$source")
-done
-if ((${#stale[@]})); then
+if [ "${EQUIV_AGE_NOTE:-1}" = 1 ]; then
+    for source in $EQUIV_SOURCES; do
+        [ "$source" -nt "$db" ] && stale+=("$source")
+    done
+fi
+if [ "${EQUIV_AGE_NOTE:-1}" != 1 ]; then
+    say "dates of the database ($db_time) and the RTL not compared"
+elif ((${#stale[@]})); then
     edited="${stale[*]:0:4}"
     ((${#stale[@]} > 4)) && edited="$edited and $((${#stale[@]} - 4)) more"
     say "NOTE: the placed database ($db_time) is older than ${#stale[@]} RTL files: $edited"
