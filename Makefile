@@ -44,6 +44,7 @@ help:
 	@echo "make final          final DEF, extraction report and the merged GDS (make alone goes this far)"
 	@echo "make picture        PNG of the routed block in $(FLOW_OUT)/layout.png"
 	@echo "make signoff        the flow, the ECO stage, the whole sign-off run on the ECO layout, then the project's checks"
+	@echo "make final-equivalence VARIANT=...   the routed netlist of a layout proved equal to its RTL"
 	@echo "make release        release 1.0: the whole sign-off run with the release bars, the project's checks and the views"
 	@echo "make check-cells    every cell of the final layout on the approved list"
 	@echo "make eco            release 1.1: the committed change lists applied to the routed layout of 1.0"
@@ -263,7 +264,8 @@ $(PICTURE): $(STAGE_STAMPS)/picture.sha256
 	if [ $$size -ge 300000 ]; then echo "picture: over 300 KB, draw it narrower"; rm -f $@; exit 1; fi
 
 # Sign-off: the flow and the ECO stage, the sign-off command on the ECO layout, then the project's own
-# checks on it. Release 1.0's own checks are listed in SIGNOFF_CHECKS.
+# checks on it, the equivalence of its routed netlist with the RTL last. Release 1.0's own checks are
+# listed in SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= check-cells check-vt-share scan-shift fourstate layer-rc-check stage-guards
 
 signoff: $(VARIANT_OUT)/final.done
@@ -271,6 +273,7 @@ signoff: $(VARIANT_OUT)/final.done
 	@echo "$$(date -u +%FT%TZ) signoff: whole run of the ECO layout started" >> $(STATUS)
 	signoff run signoff/$(TOP)_eco.toml
 	$(eco_checks)
+	$(MAKE) --no-print-directory final-equivalence VARIANT=$(ECO_VARIANT) EQUIV_THREADS=$(THREADS)
 
 # Release: the whole sign-off run with the release bars, where nothing may stay open, then the
 # project's own checks, then the views and their check

@@ -682,5 +682,6 @@ Make target                                         What it does
 ==================================================  ===================================================================
 
 The checks with a planted fault, among them ``release-compare``, ``drc-band``, ``layer-rc-check`` and
-``stage-guards``, are listed in the verification guide, section Flow checks, and the proofs of the RTL
-in its section Proofs.
+``stage-guards``, are listed in the verification guide, section Flow checks, the proofs of the mutants
+in its section Proofs, and the equivalence checks, ``final-equivalence`` on a routed layout among them,
+in its section Equivalence checks.

@@ -121,8 +121,9 @@ split scripts, the views and their check in both modes, and the comparison of th
      - sign-off
    * - Equivalence of netlist and RTL
      - proved
-     - placed netlist equal to the variant's RTL, sign-off's equiv passed
-     - ``make ci-equivalence VARIANT=power``, sign-off
+     - placed and routed netlists equal to the variant's RTL, sign-off's equiv passed
+     - ``make ci-equivalence VARIANT=power``, ``make final-equivalence VARIANT=power``
+       (runs/final_equivalence.rst), sign-off
    * - Throughput, latency, phase loop, echo reduction
      - as in the specification
      - 4.0, 4, 10 cycles, 28.8 dB
@@ -247,6 +248,11 @@ releases' layout files with ``make release-compare``. The views of 1.1 and 2.1 a
 hold margins by ``make views``, so they differ from the views of their release runs in the margins
 alone. Those of 2.0 are superseded by 2.0.1's.
 
+The routed netlists of 1.0, 1.1, 2.0 (the layout of 2.0.1) and 2.1 are proved equal to their RTL by
+the equivalence checker, with scan outputs taken off and ``scan_en`` held at 0, on layouts whose
+digests equal those of their release runs (``make final-equivalence``, runs/final_equivalence.rst).
+Sign-off proves each routed netlist equal to its synthesized one.
+
 CI (``bash .ci/run``, with an empty HOME) runs eleven steps. Among them are the power variant's function
 sign-off, flow, equivalence and four-state check, and the hand-off list's self-test. Its last run here,
 on a clean clone of commit d0c8824, passed all eleven steps in 814 s.
@@ -270,7 +276,7 @@ units (commit transfer, transmit history, tap products, NCO and echo power), wit
 an 8-cycle reset and clock gates taken as enables (``make variant-equivalence``,
 runs/equivalence_2_1.rst). The LMS update, whose phasor stages load only when their input differs, and
 the whole block got no answer in any set-up tried. They rest on the 12 testbench runs, in which every
-output equalled the frozen RTL's. A planted dropped load came out not equal. Its placed netlist was
+output equalled the frozen RTL's. A planted dropped load came out not equal. Its placed and routed netlists were
 proved equal to its own RTL.
 
 Review of the clock gating (design review). At a large frequency offset the NCO and phasor gates stay

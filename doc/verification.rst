@@ -295,19 +295,54 @@ File                                        Contents
 ``tests/cases/mutant_*.patch``              planted mutants for ``make mutant-proofs-rejects``
 ==========================================  ==============================================================
 
-Three targets run the equivalence checker on the RTL, outside CI. An undecided proof fails each of them, so ``variant-equivalence`` and ``survivor-equivalence`` fail as things stand: the LMS update, the whole block and the four survivors got no answer (release history, section Open items).
+Equivalence checks
+------------------
 
-=================================  ==================================================================
-Make target                        What it proves
-=================================  ==================================================================
-``variant-equivalence``            the power variant's changed units, then the whole block, equal to
-                                   the frozen RTL, in build/equivalence_variant
-                                   (runs/equivalence_2_1.rst)
-``variant-equivalence-rejects``    the same check on a variant unit with one load dropped, which must
-                                   come out unequal
-``survivor-equivalence``           the four clock-gate survivors of the mutant check against the
-                                   frozen RTL
-=================================  ==================================================================
+The equivalence checker runs in four targets. Three have a reject that plants a fault the checker must
+find unequal. An undecided proof fails each target, and the two netlist checks also fail on a missing
+database, a crash of the checker or a time-out. The first two compare a netlist of the layout flow with
+its RTL. The last two compare the power variant's RTL, and four mutants of the frozen RTL, with the
+frozen RTL.
+
+========================  ==================================================  ================================
+Make target               What it compares                                    Where it runs, reject
+========================  ==================================================  ================================
+``ci-equivalence``        the netlist after global placement and scan         in CI, for the 1.x flow and for
+                          stitching against its RTL (``VARIANT=power``: the   ``VARIANT=power``;
+                          power variant's files)                              ``ci-equivalence-rejects``
+                                                                              inverts ``out_valid``
+``final-equivalence``     the routed netlist of a layout's final database     outside CI, since CI builds no
+                          against its RTL; ``VARIANT`` names the layout       routed layout; at the end of
+                          folder: ``base`` (1.0), ``eco`` (1.1), ``compact``  ``make signoff``, for the ECO
+                          (2.0 and 2.0.1) or ``power`` (2.1)                  layout; its reject inverts
+                                                                              ``out_valid`` on 2.0's routed
+                                                                              netlist
+``variant-equivalence``   the power variant's changed units, then the whole   outside CI;
+                          block, against the frozen RTL, in                   ``variant-equivalence-rejects``
+                          build/equivalence_variant                           drops one load of a variant
+                                                                              unit
+``survivor-equivalence``  the four clock-gate survivors of the mutant check   outside CI; no reject
+                          against the frozen RTL, in the whole block
+========================  ==================================================  ================================
+
+The two netlist checks share one set-up. The netlist is written from the database with the 16
+``scan_out`` ports taken off (their nets stay as wires) and the cells without signal pins dropped, and
+the reference is written from the RTL without ``scan_out`` either. ``scan_en`` is held at 0. The reason
+is that the layout flow stitches the scan chains by location after synthesis, so the RTL holds no chain
+order that ``scan_out`` could be compared with, and with ``scan_en`` at 0 every scan flop takes its
+functional input. The chains are checked by the scan shift simulation below. The checker runs in mode
+replace with free registers: every power-up state of the netlist must act as some power-up state of the
+RTL at every output in every cycle. Both clocks are listed with the control rule off, so glitches on
+clocks and resets and the crossings are not checked there. The SRAMs are compared at their pins, and
+the spare cells stay in the netlist. ``final-equivalence`` prints the digest of the layout's database,
+netlist and DEF against tests/cases/releases.sha256, and does not compare file dates, since a released
+database is older than any new checkout. It proved the routed netlists of 1.0, 1.1, 2.0 and 2.1 equal
+to their RTL in 44 to 46 s each, and its reject was found unequal (runs/final_equivalence.rst).
+
+The two variant checks compare from the end of an 8-cycle reset, with free registers and clock gates
+taken as enables, and ``scan_en`` at 0. ``variant-equivalence`` and ``survivor-equivalence`` fail as
+things stand: the LMS update, the whole block and the four survivors got no answer (release history,
+section Open items; runs/equivalence_2_1.rst).
 
 Scan shift simulation
 ---------------------

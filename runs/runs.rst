@@ -70,3 +70,4 @@ The records:
 * flow_results_2_0.rst, layer_rc_check_run24.txt and stage_guards_run24.txt: the layer RC and stage guard tables of 1.x tested on run 24, the first compact run, and their refit for the compact layout.
 * release_2_1.rst, signoff_release_2_1_excerpt.txt, timing_release_2_1_excerpt.txt, views_2_1.rst, drc_windows_2_1.rst and layout_2_1.png: run 28, the release run of 2.1 from a clean checkout, with the whole sign-off run at the release bars, the own scripts, the views with every port's arcs, and the rebuilt layouts of 1.0, 1.1 and 2.0.
 * release_2_0_1.rst, signoff_release_2_0_1_excerpt.txt, timing_release_2_0_1_excerpt.txt and views_hold_2_0_1.txt: runs 29 and 30, the release runs of 2.0.1 from two clean checkouts, with the whole sign-off run of 2.0's layout at the release bars, the views with their hold margins, the hand-off files against their list, and the hold optimism of the views of 1.1 and 2.1.
+* final_equivalence.rst: the routed netlists of releases 1.0, 1.1, 2.0 (2.0.1's layout) and 2.1 proved equal to their RTL by the equivalence checker, with the digests of each layout and the planted fault on 2.0's netlist. No layout run.

@@ -29,7 +29,7 @@ The chip takes release 2.0.1, the layout of release 2.0 with its hand-off packag
 | Layer RC fit | capacitance within 5% on every routing layer | M2 to M7 within 4.0% (M6), placement -2.4% | project script, runs/layer_rc_check_2_0_1.txt |
 | Stage guard table | met at each stage | least margin 9.0 ps, hold at FF | project script, runs/stage_guards_2_0_1.txt |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 12 runs pass on RTL and netlist, 100% of lines and branches, 28 of 30 and 18 of 20 | sign-off bench, gatesim, coverage, mutants |
-| Equivalence | proved | routed netlist proved equal to synthesis. 1,804 of 25,962 points matched to the RTL over random cycles, not proved | sign-off equiv, rtl |
+| Equivalence | proved | routed netlist equal to the RTL by the equivalence checker (scan outputs off, `scan_en` at 0), and to synthesis by sign-off. Sign-off's RTL note: 1,804 of 25,962 points matched over random cycles, not proved | `make final-equivalence` (runs/final_equivalence.rst), sign-off equiv, rtl |
 
 ## Releases
 
@@ -51,7 +51,7 @@ doc/releases.rst gives each release: what changed and why, what was signed off, 
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL frozen at commit 29d2b98, the testbench with 12 runs (locked since 1.1), the flow from RTL to GDS, and releases 1.0, 1.1, 2.0 and 2.0.1, each signed off. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. CI (`bash .ci/run`, with an empty HOME) runs eleven steps, and passed them in 814 s on a clean clone of commit d0c8824.
+Closed: the specification, the RTL frozen at commit 29d2b98, the testbench with 12 runs (locked since 1.1), the flow from RTL to GDS, and releases 1.0, 1.1, 2.0 and 2.0.1, each signed off. The routed netlists of 1.0, 1.1, 2.0 and 2.1 are proved equal to their RTL (runs/final_equivalence.rst). From the freeze on, an RTL change needs a reason from a report, a review or a failing test. CI (`bash .ci/run`, with an empty HOME) runs eleven steps, and passed them in 814 s on a clean clone of commit d0c8824.
 
 Open (doc/releases.rst, section Open items, gives each in full):
 
