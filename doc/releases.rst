@@ -255,7 +255,7 @@ Sign-off proves each routed netlist equal to its synthesized one.
 
 CI (``bash .ci/run``, with an empty HOME) runs eleven steps. Among them are the power variant's function
 sign-off, flow, equivalence and four-state check, and the hand-off list's self-test. Its last run here,
-on a clean clone of commit d0c8824, passed all eleven steps in 814 s.
+on a clean clone of commit 63a87d1, passed all eleven steps in 1,030 s.
 
 Open items
 ----------

@@ -101,6 +101,20 @@ with the first difference at ``out_valid``, and the target passed::
 A proof of a missing layout folder (``VARIANT=missing``) stopped before the checker, with exit 10 and
 the message that no placed database was found.
 
+In make signoff
+---------------
+
+``make signoff THREADS=8`` at commit 63a87d1, from 03:52 UTC on the development build, took 19 min 12 s.
+The flow's stages were up to date, and the ECO stage wrote the layout of 1.1 again with the digests of
+release 1.1. The whole sign-off run of the ECO layout ended ``SIGNOFF PASS echo_canceller_eco: 30
+passed; not applicable: antenna, rebuilt, levels, faults``. The project's seven checks on the ECO layout
+passed, and the run ended with the new step::
+
+    final-equivalence: digest: eco/6_final.odb bbd684fc30c650beee2a275f8de77cabc55871a3aa73ca68e9d0caa714faa0a1, equals the release digest
+    equivalence: exit 0 after 24 s: equivalent
+
+The checker took 24 s there with 8 threads, against 44 s with 3 threads beside four other runs above.
+
 Earlier runs
 ------------
 
@@ -116,5 +130,3 @@ Not checked
 * The SRAMs are compared at their pins, not inside.
 * The routed netlists of releases 1.0 and 2.1 were checked against their release runs by DEF and
   netlist digests and by a DEF written again from the database, not by a digest of the database.
-* The proof of 1.1 through ``make signoff`` has not run yet, since no whole sign-off run was made with
-  the changed target.
