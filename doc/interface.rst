@@ -55,11 +55,12 @@ An OKAY response has no wait state. An ERROR response takes two cycles, as AHB-L
 * ``ahb_size`` is not 2 (32 bits), or the address is not a multiple of 4,
 * the address is not in the register map,
 * it writes a read-only register,
-* it writes a shadow register while a commit is pending (COMMIT_BUSY = 1 and COMMIT_TIMEOUT = 0 for that commit),
+* it writes a shadow register while a commit accepted since the last ``hresetn`` is pending (COMMIT_BUSY = 1 and
+  COMMIT_TIMEOUT = 0 for that commit),
 * it reads a snapshot register while SNAPSHOT_BUSY = 1, or COMMIT_FRAME while COMMIT_BUSY = 1,
 * it writes COMMAND with a request that is refused (see COMMAND).
 
-Write data is taken in the data phase, and the register changes at the end of it. A read that directly follows a write to the same register returns the new value.
+Write data is taken in the data phase, and the register changes at the end of it. The ERROR conditions are judged in the data phase, so each transfer sees the effect of the one before it. A read that directly follows a write to the same register returns the new value.
 
 Register map
 ------------
@@ -69,7 +70,7 @@ Addresses are byte offsets. Group g has its registers at G = 0x200 x (g + 1), so
 =========  =================  ======  ===========  ================================================
 Address    Name               Access  Reset        Fields
 =========  =================  ======  ===========  ================================================
-0x000      ID                 RO      0x4543_0103  [31:16] 0x4543, [15:8] version 1, [7:0] T
+0x000      ID                 RO      0x4543_0102  [31:16] 0x4543, [15:8] version 1, [7:0] T
 0x004      STATUS             RO      see below    status bits
 0x008      COMMAND            WO      0            [0] COMMIT, [1] SNAPSHOT, [2] CLEAR; reads 0
 0x00C      CONTROL            RW      0            per group g, bits 8g+0 ENABLE, 8g+1 LMS_ENABLE,
@@ -85,6 +86,8 @@ G+0x018    POWER              RO      0            [25:0] echo power of the snap
 G+0x080    TAP_LOAD[i]        RW      0            [15:0] load value of tap word i, i = 0 .. 8T-1
 G+0x100    TAP[i]             RO      0            [17:0] tap word i of the snapshot, sign-extended
 =========  =================  ======  ===========  ================================================
+
+Bits outside the fields are ignored on write and read 0.
 
 Tap word i = 2 x ((2q + r) x T + k) + c holds the real part (c = 0) or the imaginary part (c = 1) of the tap from input polarization r to output polarization q with index k. With T = 2, i runs from 0 to 15.
 
@@ -109,7 +112,7 @@ Bit    Name                Reset   Meaning
 9      SNAPSHOT_TIMEOUT    0       sticky: a snapshot was not acknowledged in 1,024 hclk cycles
 =====  ==================  ======  =============================================================
 
-DSP_RESET and CONFIGURED follow the dsp_clk domain, so their values after ``hresetn`` are those of that domain. COMMIT_BUSY and SNAPSHOT_BUSY read 1 after ``hresetn`` (the value in brackets) while the acknowledge of a handshake that was in flight has not yet fallen. Writing COMMAND with CLEAR set clears the sticky bits 3 to 6 and 9.
+DSP_RESET and CONFIGURED follow the dsp_clk domain within three hclk cycles, so their values after ``hresetn`` are those of that domain. COMMIT_BUSY and SNAPSHOT_BUSY read 1 after ``hresetn`` (the value in brackets) while the acknowledge of a handshake that was in flight has not yet fallen. Writing COMMAND with CLEAR set clears the sticky bits 3 to 6 and 9.
 
 COMMAND
 ~~~~~~~
@@ -125,11 +128,11 @@ Transfers
 
 A commit and a snapshot each have their own four-phase handshake, so both can be in flight at once. Each request crosses into the dsp_clk domain through a synchronizer, and each acknowledge crosses back through another.
 
-Commit. The write of COMMIT copies the shadow registers into the transfer register, sets COMMIT_BUSY and raises the request. The dsp_clk side applies the transfer register at the next frame boundary, records the frame index in COMMIT_FRAME, sets CONFIGURED and raises the acknowledge. When the hclk side sees the acknowledge, it lowers the request, and COMMIT_BUSY clears once the acknowledge has fallen again. If the dsp_clk side refuses the commit, it applies nothing and DSP_REFUSED is set when the acknowledge arrives. A commit normally completes within about 20 hclk cycles.
+Commit. The write of COMMIT copies the shadow registers into the transfer register, sets COMMIT_BUSY and raises the request. The dsp_clk side applies the transfer register at the next frame boundary, records the frame index in COMMIT_FRAME, sets CONFIGURED and raises the acknowledge. When the hclk side sees the acknowledge, it lowers the request, and COMMIT_BUSY clears once the acknowledge has fallen again. If the dsp_clk side refuses the commit, it applies nothing and DSP_REFUSED is set when the acknowledge arrives. While dsp_clk runs and ``dsp_rst_n`` stays high, a commit or snapshot completes, and its BUSY bit reads 0, within 10 hclk cycles of the write.
 
-Commit time-out. If the acknowledge has not risen 1,024 hclk cycles after the commit, COMMIT_TIMEOUT is set and the shadow registers accept writes again. The request and the transfer register are left as they are until the handshake has completed and the acknowledge has fallen, and COMMIT_BUSY stays 1 until then, so a new COMMIT is refused. A late acknowledge sets COMMIT_LATE. This keeps a commit that the dsp_clk side has already seen from being overwritten while it is being applied.
+Commit time-out. COMMIT_TIMEOUT is set at the 1,024th hclk edge after the one that ends the COMMIT write, unless the synchronized acknowledge has arrived by then, and the shadow registers then accept writes again. The request and the transfer register are left as they are until the handshake has completed and the acknowledge has fallen, and COMMIT_BUSY stays 1 until then, so a new COMMIT is refused. A late acknowledge sets COMMIT_LATE. This keeps a commit that the dsp_clk side has already seen from being overwritten while it is being applied.
 
-Snapshot. The write of SNAPSHOT clears SNAPSHOT_VALID, sets SNAPSHOT_BUSY and raises the request. The dsp_clk side copies its state into the hold register at the next frame boundary and raises the acknowledge. SNAPSHOT_VALID is set when the acknowledge arrives, and SNAPSHOT_BUSY clears when it has fallen. The time-out works as for a commit and sets SNAPSHOT_TIMEOUT.
+Snapshot. The write of SNAPSHOT clears SNAPSHOT_VALID, sets SNAPSHOT_BUSY and raises the request. The dsp_clk side copies its state into the hold register at the next frame boundary and raises the acknowledge. SNAPSHOT_VALID is set when the acknowledge arrives, and SNAPSHOT_BUSY clears when it has fallen. SNAPSHOT_TIMEOUT is set at the 1,024th hclk edge after the one that ends the SNAPSHOT write, unless the synchronized acknowledge has arrived by then. The request is then left as for a commit.
 
 Requests that meet
 ------------------
@@ -151,8 +154,11 @@ Access during ``hresetn`` low                   Not accepted. ``ahb_readyout`` i
                                                 are 0.
 COMMIT or SNAPSHOT while DSP_RESET is 1         ERROR.
 ``hresetn`` during a commit in flight           The hclk side returns to idle. If the request had reached the dsp_clk
-                                                side, the complete committed configuration is applied. The next
-                                                COMMIT is accepted once the acknowledge has fallen.
+                                                side, the complete committed configuration is applied. Its
+                                                acknowledge sets no STATUS bit. The next COMMIT is accepted once the
+                                                acknowledge has fallen.
+``hresetn`` during a snapshot in flight         The hclk side returns to idle. Its acknowledge sets no STATUS bit,
+                                                and SNAPSHOT_VALID stays 0.
 ``dsp_rst_n`` during a commit in flight         The dsp_clk side drops its acknowledge. The commit is applied after
                                                 the reset if the request is still raised, or times out.
 ``dsp_rst_n`` during a snapshot                 A snapshot already copied stays intact in the hold register.

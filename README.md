@@ -27,7 +27,7 @@ The chip takes release 2.0.1, the layout of release 2.0 with its hand-off packag
 | Layers | signals M1 to M7, M8 and M9 for power | no signal net above M7, straps on M8 and M9 | sign-off routing, grid |
 | Placed instances | about 50,000 | 65,992, 32% above the plan (runs/first_synthesis.rst) | sign-off size |
 | Layer RC fit | capacitance within 5% on every routing layer | M2 to M7 within 4.0% (M6), placement -2.4% | project script, runs/layer_rc_check_2_0_1.txt |
-| Stage guard table | met at each stage | least margin 9.0 ps, hold at FF | project script, runs/stage_guards_2_0_1.txt |
+| Stage guard table | met at each stage | least margin 7.1 ps, hold at FF at placement | project script, runs/stage_guards_2_0_1.txt |
 | Testbench, coverage, mutants | every run passes, 90% coverage, 26 of 30 and 14 of 20 mutants | 12 runs pass on RTL and netlist, 100% of lines and branches, 28 of 30 and 18 of 20 | sign-off bench, gatesim, coverage, mutants |
 | Equivalence | proved | routed netlist equal to the RTL by the equivalence checker (scan outputs off, `scan_en` at 0), and to synthesis by sign-off. Sign-off's RTL note: 1,804 of 25,962 points matched over random cycles, not proved | `make final-equivalence` (runs/final_equivalence.rst), sign-off equiv, rtl |
 
