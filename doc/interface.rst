@@ -159,10 +159,15 @@ COMMIT or SNAPSHOT while DSP_RESET is 1         ERROR.
                                                 acknowledge has fallen.
 ``hresetn`` during a snapshot in flight         The hclk side returns to idle. Its acknowledge sets no STATUS bit,
                                                 and SNAPSHOT_VALID stays 0.
-``dsp_rst_n`` during a commit in flight         The dsp_clk side drops its acknowledge. The commit is applied after
-                                                the reset if the request is still raised, or times out.
-``dsp_rst_n`` during a snapshot                 A snapshot already copied stays intact in the hold register.
-                                                Otherwise it is taken after the reset, or times out.
+``dsp_rst_n`` during a commit in flight         The dsp_clk side drops its acknowledge. If the hclk side has already
+                                                received it, the commit completes, and CONFIGURED and COMMIT_FRAME
+                                                read 0, because the reset cleared the settings. Otherwise the commit
+                                                is applied after the reset if the request is still raised, or times
+                                                out.
+``dsp_rst_n`` during a snapshot                 A snapshot whose acknowledge the hclk side has already received
+                                                completes, and its copy stays intact in the hold register. Otherwise
+                                                it is taken after the reset, a copy made before the reset included,
+                                                or times out.
 SRAM slot and a delay change in one frame       The new delay applies from the first cycle of the frame after the
                                                 boundary. Words of earlier cycles keep the old delay. The group is
                                                 inactive for the next 32 cycles, so no word mixes the two.

@@ -233,7 +233,7 @@ Software sets SNAPSHOT in the COMMAND register to read the dsp_clk state. The re
 * the power register,
 * the frame index f, readable as SNAPSHOT_FRAME.
 
-A commit applied at the same edge does not show in the snapshot. The hold register has no reset and is not written again until the next snapshot, so a dsp reset after the copy leaves it intact.
+A commit applied at the same edge does not show in the snapshot. The hold register has no reset, so a dsp reset does not clear it.
 
 Resets
 ------
@@ -245,11 +245,13 @@ dsp reset
 
 ``dsp_rst_n`` is registered at the port with the data beside it, and its pipelined distribution resets every register in step with the word or symbol that the register holds. A receive word or transmit symbol in a cycle with ``dsp_rst_n`` low is ignored. Receive words that were at the pins before ``dsp_rst_n`` fell leave normally, with their replicas. Output words of cycles in reset have ``out_valid`` = 0 and ``out_data`` = 0.
 
-Let a be the first cycle with ``dsp_rst_n`` low. The applied settings return to their defaults (the reset values of the shadow registers) from cycle a + 2, because the pin is registered at the port. Each state register returns to its default at the stage of word a: the taps from cycle a + 8 (the LMS update stage), P and F from the loop stages of word a. An LMS update or loop step of a word taken before the reset, which falls in cycle a + 2 or later, therefore runs with the default settings, which disable it. This shows only in a snapshot taken within a few cycles of a short reset. A tap load applied at a frame boundary within 8 cycles of the end of a reset can be overwritten by the tail of the tap reset, and the taps are then zero.
+Let a be the first cycle with ``dsp_rst_n`` low. The applied settings return to their defaults (the reset values of the shadow registers) from cycle a + 2, because the pin is registered at the port. Each state register returns to its default at the stage of word a: the taps from cycle a + 8 (the LMS update stage), P and F from the loop stages of word a. An LMS update or loop step of a word taken before the reset, which falls in cycle a + 2 or later, therefore runs with the default settings, which disable it. This shows only in a snapshot taken within a few cycles of a short reset.
 
 The reset returns the dsp_clk domain to its defaults: both groups disabled, taps zero, P and F zero, the power register zero and the history empty. Until the next commit, ``out_data`` is therefore ``rx_data`` delayed by four cycles. The first receive word and transmit symbol taken after the reset are those of cycle 0, the first cycle with ``dsp_rst_n`` high at the pin.
 
-The hclk side sees the reset through a synchronizer as DSP_RESET in the STATUS register, and refuses COMMIT and SNAPSHOT with an ERROR response while it is set. The CONFIGURED bit in STATUS is cleared by the reset and set when a commit is applied, so software can see that the configuration was lost even after a reset shorter than an hclk cycle. A commit or snapshot in flight when the reset arrives is completed after the reset ends if the hclk side still requests it, or else times out.
+The hclk side sees the reset through a synchronizer as DSP_RESET in the STATUS register, and refuses COMMIT and SNAPSHOT with an ERROR response while it is set. The CONFIGURED bit in STATUS is cleared by the reset and set when a commit is applied, so software can see that the configuration was lost even after a reset shorter than an hclk cycle.
+
+After the reset, the dsp_clk side takes no commit or snapshot before the frame boundary that ends cycle 19, so a commit applied there records frame 5. By then the last reset stage has been released, so no reset can undo a tap load. An acknowledge that the reset cut short has by then either reached the hclk side or left its synchronizer, so the hclk side never takes a record or the hold register while the dsp_clk side writes it again. What the reset does to a commit or snapshot in flight is given in the interface specification, section Requests that meet.
 
 hclk reset
 ~~~~~~~~~~
@@ -339,7 +341,7 @@ The echo reduction is the ratio of the echo power at the input to the power of t
 RTL freeze
 ----------
 
-The RTL is frozen at commit 29d2b98, whose files are those of the freeze in the project's earlier history (commit 3f05ed5 there, which this repository does not hold). A change to it from there on needs a reason from a report, a review or a failing test, and its commit names that reason. At the frozen RTL, 52% starting utilization gives a core of 207.36 x 129.60 um (26,874 um2) and a die of 211.68 x 133.92 um (28,348 um2).
+The RTL is frozen at commit 29d2b98, whose files are those of the freeze in the project's earlier history (commit 3f05ed5 there, which this repository does not hold). A change to it from there on needs a reason from a report, a review or a failing test, and its commit names that reason. One change has been made since: the dsp_clk side takes no commit or snapshot before the boundary that ends cycle 19 after a dsp reset (section dsp reset). Releases 1.0 to 2.1 come from the RTL before that change, and release 2.2 from the RTL with it. At the frozen RTL, 52% starting utilization gives a core of 207.36 x 129.60 um (26,874 um2) and a die of 211.68 x 133.92 um (28,348 um2).
 
 Release 2.1 clock gating
 ------------------------

@@ -32,6 +32,7 @@ module config_transfer
   // dsp_clk side
   input  logic                 dsp_clk,
   input  logic                 dsp_reset_n,
+  input  logic                 transfer_ready,
   input  logic                 frame_last,
   input  logic [FRAME_WIDTH-1:0] frame_index,
   input  group_state_t [1:0]   dsp_state,
@@ -312,7 +313,7 @@ module config_transfer
   assign transfer_in_bounds = (coarse_in_bounds[0] | !transfer_control[0][0]) & (coarse_in_bounds[1] | !transfer_control[1][0]);
 
   // Take a commit in the last cycle of a frame
-  assign commit_take = dsp_reset_n & frame_last & commit_request_sync & !commit_acknowledge;
+  assign commit_take = dsp_reset_n & transfer_ready & frame_last & commit_request_sync & !commit_acknowledge;
   assign dsp_apply = commit_take & transfer_in_bounds;
 
   always_ff @(posedge dsp_clk) begin
@@ -391,7 +392,7 @@ module config_transfer
     .data_out(snapshot_request_sync)
   );
 
-  assign snapshot_take = dsp_reset_n & frame_last & snapshot_request_sync & !snapshot_acknowledge;
+  assign snapshot_take = dsp_reset_n & transfer_ready & frame_last & snapshot_request_sync & !snapshot_acknowledge;
 
   always_ff @(posedge dsp_clk) begin
     if (!dsp_reset_n) begin

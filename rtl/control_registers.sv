@@ -30,6 +30,7 @@ module control_registers
   // dsp_clk domain
   input  logic         dsp_clk,
   input  logic         dsp_reset_n,
+  input  logic         transfer_ready,
   input  logic         frame_last,
   input  logic [15:0]  frame_index,
   input  group_state_t [1:0] dsp_state,
@@ -376,6 +377,7 @@ module control_registers
     .snapshot_frame        (snapshot_frame),
     .dsp_clk               (dsp_clk),
     .dsp_reset_n           (dsp_reset_n),
+    .transfer_ready        (transfer_ready),
     .frame_last            (frame_last),
     .frame_index           (frame_index),
     .dsp_state             (dsp_state),

@@ -60,4 +60,4 @@ reason = "the transfer register is written only while no commit handshake is ope
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_config_transfer.commit_frame_record", "u_control.u_config_transfer.commit_refused_record", "u_control.u_config_transfer.hold_state", "u_control.u_config_transfer.hold_frame"]
-reason = "each record and the snapshot hold register are written before the acknowledge rises and are held until the next handshake, and the hclk side takes them on the synchronized acknowledge"
+reason = "each record and the snapshot hold register are written only at a take, at the edge that raises the acknowledge, at least two hclk periods before the first hclk edge that can take them, and are not written again until the request has fallen; after a dsp reset no take comes before cycle 16, when an acknowledge cut short by the reset has completed its handshake or left the hclk synchronizer"

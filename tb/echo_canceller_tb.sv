@@ -1618,6 +1618,232 @@ module echo_canceller_tb;
     finish_commit(requested, s, what);
   endtask
 
+  // Replay the held cycles on a copy of the model with the given takes (-1 for none)
+  // Returns the first cycle whose outputs differ, or -1
+  function automatic longint trial_commit(setting_t s, longint before_reset, longint after_reset);
+    echo_canceller_model trial = new model;
+    if (before_reset >= 0) trial.schedule_commit(before_reset, s);
+    if (after_reset >= 0) trial.schedule_commit(after_reset, s);
+    foreach (records[i]) begin
+      bit known;
+      bit exp_valid;
+      logic [159:0] exp_data;
+      trial.step(records[i].rst_n, records[i].rx_valid, records[i].rx_data, records[i].tx, known, exp_valid,
+                 exp_data);
+      if (known && (records[i].out_valid !== exp_valid || records[i].out_data !== exp_data)) return modelled + i;
+    end
+    return -1;
+  endfunction
+
+  // First pair of takes, in the order given, that the held outputs agree with
+  function automatic bit find_takes(setting_t s, longint takes_before[$], longint takes_after[$],
+                                    output longint before_reset, output longint after_reset);
+    before_reset = -1;
+    after_reset = -1;
+    foreach (takes_after[i])
+      foreach (takes_before[j])
+        if (trial_commit(s, takes_before[j], takes_after[i]) < 0) begin
+          before_reset = takes_before[j];
+          after_reset = takes_after[i];
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  // Commit whose handshake meets a dsp reset of a few cycles, started a set number of cycles after the request
+  // rises. Neither register shows whether the block took the commit before the reset, so each frame boundary
+  // up to the reset is tried on a copy of the model against the held outputs.
+  task automatic commit_across_short_reset(int start, int cycles, string what, output bit configured,
+                                           output longint before_reset);
+    setting_t s = shadow_setting();
+    longint requested = dsp_cycle;
+    longint frame_zero = reset_end;
+    longint raised = 0;
+    longint reset_first = 0;
+    longint registered = -1;
+    longint after_reset = -1;
+    longint takes_before[$];
+    longint takes_after[$];
+    bit found = 0;
+    bit error;
+    bit plausible;
+    bit [31:0] status;
+    bit [31:0] frame = 0;
+    string outcome;
+    configured = 0;
+    before_reset = -1;
+    holds.push_back(requested);
+
+    // Count the reset start from the hclk edge that ends the write
+    fork
+      bus_write(COMMAND, DO_COMMIT, error);
+      begin
+        @(negedge hclk);
+        @(posedge hclk);
+        @(posedge hclk);
+        raised = dsp_cycle;
+        while (dsp_cycle < raised + start) @(posedge dsp_clk);
+        reset_first = dsp_cycle;
+        dsp_reset_pulse = cycles;
+      end
+    join
+    if (error) begin
+      fail($sformatf("%s: COMMIT refused", what));
+      release_hold(requested);
+      wait_dsp(cycles + 4);
+      return;
+    end
+
+    // Read the outcome once the handshake is over
+    wait_status(COMMIT_BUSY, 0, 300, what);
+    read_status(status);
+    configured = status[CONFIGURED];
+    if ((status & 32'h0000_0059) != 0) fail($sformatf("%s: STATUS %h after the handshake", what, status));
+    bus_read(COMMIT_FRAME, frame, error);
+    if (error) begin
+      fail($sformatf("%s: COMMIT_FRAME read got ERROR", what));
+    end else if (configured) begin
+      registered = frame_cycle(frame[15:0], requested, plausible);
+      if (!plausible) registered = -1;
+      if (frame[15:0] != 16'd5)
+        fail({$sformatf("%s: COMMIT_FRAME %0d with CONFIGURED 1, ", what, frame[15:0]),
+              "but a commit still requested after a reset is taken in frame 5"});
+    end else if (frame[15:0] != 0) begin
+      fail($sformatf("%s: COMMIT_FRAME %0d with CONFIGURED 0", what, frame[15:0]));
+    end
+
+    // Hold the model until the first active word of a take after the reset has left
+    while (dsp_cycle < ((registered > reset_end + 20) ? registered : reset_end + 20) + REFILL_CYCLES + 16)
+      @(negedge dsp_clk);
+
+    // Try the boundaries before the reset with the take after it that STATUS and COMMIT_FRAME give
+    takes_before.push_back(-1);
+    for (longint b = frame_zero + 4 * ((requested - frame_zero) / 4 + 1); b <= reset_first + 1; b += 4)
+      takes_before.push_back(b);
+    takes_after.push_back(registered);
+    if (configured == (registered >= 0)) found = find_takes(s, takes_before, takes_after, before_reset, after_reset);
+
+    // Otherwise look for the take after the reset that the outputs show
+    if (!found) begin
+      takes_after.delete();
+      takes_after.push_back(-1);
+      for (longint a = reset_end + 4; a + REFILL_CYCLES + 8 < dsp_cycle; a += 4) takes_after.push_back(a);
+      found = find_takes(s, takes_before, takes_after, before_reset, after_reset);
+      if (!found) begin
+        fail($sformatf("%s: no take before or after the reset agrees with the outputs", what));
+        after_reset = registered;
+      end else if (after_reset < 0) begin
+        fail($sformatf("%s: the outputs show no take after the reset, but CONFIGURED is %0d and COMMIT_FRAME %0d",
+                       what, configured, frame[15:0]));
+      end else begin
+        fail({$sformatf("%s: the outputs show a take in frame %0d after the reset, ", what, (after_reset - reset_end) / 4),
+              $sformatf("but CONFIGURED is %0d and COMMIT_FRAME %0d", configured, frame[15:0])});
+      end
+    end
+
+    // Schedule the takes found, and none after the reset for a commit that the reset wiped
+    if (before_reset >= 0) model.schedule_commit(before_reset, s);
+    if (after_reset >= 0) begin
+      model.schedule_commit(after_reset, s);
+      last_apply = after_reset;
+    end
+    release_hold(requested);
+    last_commit_register = int'(frame[15:0]);
+    commits_resolved++;
+
+    if (configured) outcome = $sformatf("taken again in frame %0d", frame[15:0]);
+    else outcome = "completed on the acknowledge from before the reset, CONFIGURED 0";
+    if (before_reset >= 0)
+      outcome = {outcome, $sformatf(", taken in frame %0d before the reset", (before_reset - frame_zero) / 4)};
+    else if (!configured)
+      outcome = {outcome, ", its take before the reset not seen at the ports"};
+    note($sformatf("%s: %0d-cycle reset %0d cycles after the request rose in slot %0d, %s", what, cycles,
+                   reset_first - raised, (raised - frame_zero) % 4, outcome));
+  endtask
+
+  // Commits across dsp resets of a few cycles, in an order drawn from the seed so that the frame slot of the
+  // request varies from case to case. With tap_check set, the commit loads the taps of both groups with the LMS
+  // and loop off, and each case that ends with CONFIGURED 1 is checked by a snapshot against TAP_LOAD times 4.
+  task automatic short_reset_sweep(bit tap_check);
+    int first = tap_check ? 0 : 6;
+    int last = tap_check ? 10 : 12;
+    int longest = tap_check ? 3 : 5;
+    int values[TAP_WORDS];
+    int cases[$];
+    int retaken = 0;
+    int old_acknowledge = 0;
+    int taken_before = 0;
+    bit configured = 1;
+    longint before_reset;
+    string kind;
+    if (tap_check) kind = "tap load";
+    else kind = "commit";
+    if (tap_check)
+      note("dsp reset: tap loads in flight across resets of 1 to 3 cycles, 0 to 10 cycles after the request");
+    else
+      note("dsp reset: commits in flight across resets of 1 to 5 cycles, 6 to 12 cycles after the request");
+
+    // Set up both groups, with coarse delays low enough that the frame of a take shows at the ports
+    for (int g = 0; g < 2; g++) begin
+      int coarse = random_range(COARSE_MIN, COARSE_MIN + 8);
+      int fine = random_range(0, 3);
+      if (tap_check) begin
+        for (int i = 0; i < TAP_WORDS; i++) values[i] = random_range(-32768, 32767);
+        for (int i = 0; i < TAP_WORDS; i++)
+          if (values[i] == 0) values[i] = 1;
+      end else begin
+        set_echo(g, coarse, fine, 50.0 - 5.0 * g, 0.3 + 0.4 * g, (g == 0) ? 3.0e-5 : -2.0e-5);
+        channel_taps(g, values);
+      end
+      load_taps(g, values);
+      set_group(g, 1, !tap_check, !tap_check, 0, 1, coarse, fine, 9, 1, 11);
+    end
+    noise_sigma = 2.0;
+
+    // Shuffle the cases
+    for (int cycles = 1; cycles <= longest; cycles++)
+      for (int start = first; start <= last; start++) cases.push_back(16 * cycles + start);
+    for (int i = cases.size() - 1; i > 0; i--) begin
+      int j = random_range(0, i);
+      int swap = cases[i];
+      cases[i] = cases[j];
+      cases[j] = swap;
+    end
+
+    foreach (cases[k]) begin
+      string what = $sformatf("dsp reset: %s %0d", kind, k);
+
+      // Apply the settings again after a commit that the reset wiped, so a take before the next reset shows
+      if (!configured) commit({what, " set up"});
+      while (dsp_cycle < last_apply + REFILL_CYCLES + 12) @(negedge dsp_clk);
+
+      commit_across_short_reset(cases[k] % 16, cases[k] / 16, what, configured, before_reset);
+      if (configured) retaken++;
+      else old_acknowledge++;
+      if (before_reset >= 0) taken_before++;
+
+      // Compare every tap word with its load
+      if (tap_check && configured) begin
+        int bad = 0;
+        snapshot(what);
+        for (int g = 0; g < 2; g++)
+          for (int i = 0; i < TAP_WORDS; i++) begin
+            int expected = sign_extend(int'(shadow_taps[g][i][15:0]), TAP_LOAD_WIDTH) * 4;
+            if (last_snapshot.taps[g][i] != expected) begin
+              if (bad < 4)
+                fail($sformatf("%s: group %0d TAP[%0d] reads %h, expected %h (TAP_LOAD times 4)", what, g, i,
+                               last_snapshot.taps[g][i], expected));
+              bad++;
+            end
+          end
+        if (bad != 0) fail($sformatf("%s: %0d TAP words differ from their loads", what, bad));
+      end
+    end
+    note({$sformatf("dsp reset: %0d %s cases, %0d taken again after the reset, ", cases.size(), kind, retaken),
+          $sformatf("%0d completed on the acknowledge from before it, %0d seen taken before the reset too",
+                    old_acknowledge, taken_before)});
+  endtask
+
   // dsp reset alone, in mid-traffic and with the groups disabled
   task automatic test_dsp_reset();
     bit [31:0] value;
@@ -1740,6 +1966,8 @@ module echo_canceller_tb;
     set_group(0, 0, 0, 0, 0, 0, 48, 3, 8, 1, 11);
     commit("dsp reset: group 0 disabled");
     wait_dsp(100);
+
+    for (int tap_check = 1; tap_check >= 0; tap_check--) short_reset_sweep(tap_check);
   endtask
 
   // First active word after a commit, found at the ports while both groups were inactive

@@ -114,7 +114,11 @@ set_input_delay {*}$bus_outside -min $input_min -add_delay [get_ports scan_en]
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dsp_clk] $dsp_period
 # The synchronizer resolves the request, and the data is steady before it is taken, so no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks dsp_clk]
-# Snapshots and the acknowledge cross into hclk in the same manner, bounded by one hclk period
+# The commit records and the snapshot hold register are written with the acknowledge at a take. The
+# first hclk edge that can take them follows the acknowledge's two-flop synchronizer, at least two hclk
+# periods later, and they are not written again until the request has fallen. After a dsp reset no
+# take comes before cycle 16, when an acknowledge cut short by the reset has completed its handshake
+# or left the synchronizer. One hclk period, below those two, bounds each path into hclk.
 set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks hclk] $bus_period
-# As above, the snapshot is steady before the bus side takes it, so no hold check
+# Each is steady from its write until the hclk side has taken it, so no hold check
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks hclk]

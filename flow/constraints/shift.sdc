@@ -88,7 +88,9 @@ set_input_delay {*}$bus_outside -min 0 -add_delay [get_ports scan_en]
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dsp_clk] $dsp_period
 # The synchronizer resolves the request, and the data is steady before it is taken, so no hold check
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks dsp_clk]
-# Snapshots and the acknowledge cross into hclk in the same manner, bounded by one hclk period
+# The commit records and the snapshot hold register cross into hclk as in functional mode: written
+# with the acknowledge at least two hclk periods before the first hclk edge that can take them, and
+# steady until the request has fallen, so one hclk period bounds each path
 set_max_delay -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks hclk] $bus_period
-# As above, the snapshot is steady before the bus side takes it, so no hold check
+# Each is steady from its write until the hclk side has taken it, so no hold check
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks hclk]

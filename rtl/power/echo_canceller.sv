@@ -70,6 +70,7 @@ module echo_canceller
   logic [1:0]                              slot;
   logic [FRAME_WIDTH-1:0]                  frame_index;
   logic                                    frame_last;
+  logic                                    transfer_ready;
 
   // Receive path
   logic [1:0][3:0][1:0][SAMPLE_WIDTH-1:0]  transit;
@@ -170,6 +171,15 @@ module echo_canceller
   assign slot = cycle_count[1:0];
   assign frame_index = cycle_count[FRAME_WIDTH+1:2];
   assign frame_last = slot == 2'd3;
+
+  // Hold transfers off after a dsp reset
+  // No commit or snapshot is taken before cycle 16. By then every reset stage
+  // has been released, and an acknowledge that the reset cut short has either
+  // completed its handshake at hclk or left the synchronizer there, so the
+  // hclk side can no longer take a record or the hold register from before
+  // the reset while it is written again. The wait covers two hclk periods at
+  // 250 MHz and the delays that the constraints allow between the clocks.
+  assign transfer_ready = |cycles_since_reset[13:4];
 
   // Carry the receive word to its lane rows
   always_ff @(posedge dsp_clk) begin
@@ -408,6 +418,7 @@ module echo_canceller
     .scan_en      (scan_en),
     .dsp_clk      (dsp_clk),
     .dsp_reset_n  (reset_port),
+    .transfer_ready(transfer_ready),
     .frame_last   (frame_last),
     .frame_index  (frame_index),
     .dsp_state    (dsp_state),
