@@ -43,7 +43,7 @@ help:
 	@echo "make route          detailed routing, antenna check and filler cells"
 	@echo "make final          final DEF, extraction report and the merged GDS (make alone goes this far)"
 	@echo "make picture        PNG of the routed block in $(FLOW_OUT)/layout.png"
-	@echo "make signoff        the flow, the ECO stage, the whole sign-off run on the ECO layout, then the project's checks"
+	@echo "make signoff        the compact flow, the whole sign-off run on its layout, the project's checks and equivalence"
 	@echo "make final-equivalence VARIANT=...   the routed netlist of a layout proved equal to its RTL"
 	@echo "make release        release 1.0: the whole sign-off run with the release bars, the project's checks and the views"
 	@echo "make check-cells    every cell of the final layout on the approved list"
@@ -51,6 +51,8 @@ help:
 	@echo "make eco-hold-list  the hold list written again from the endpoints of release 1.0"
 	@echo "make eco-metal-trial  a spare wired in by metal alone on a scratch copy, with its sign-off check"
 	@echo "make release-1.1    the whole sign-off run of the ECO layout with the release bars, checks and views"
+	@echo "make release-2.2    release 2.2: the compact layout, its whole sign-off run with the release bars, checks,"
+	@echo "                    equivalence, views with hold margins, and its files against their committed lists"
 	@echo "make release-2.0.1  release 2.0's layout rebuilt and compared, its whole sign-off run with the release bars,"
 	@echo "                    checks, views with hold margins, and its hand-off files against their committed list"
 	@echo "make ci-flow        CI: the flow through global placement, its gate and the floorplan check"
@@ -263,17 +265,17 @@ $(PICTURE): $(STAGE_STAMPS)/picture.sha256
 	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; \
 	if [ $$size -ge 300000 ]; then echo "picture: over 300 KB, draw it narrower"; rm -f $@; exit 1; fi
 
-# Sign-off: the flow and the ECO stage, the sign-off command on the ECO layout, then the project's own
-# checks on it, the equivalence of its routed netlist with the RTL last. Release 1.0's own checks are
-# listed in SIGNOFF_CHECKS.
+# Sign-off: the compact flow, the sign-off command on its layout, then the project's own checks on it,
+# the equivalence of its routed netlist with the RTL last. Release 1.0's own checks are listed in
+# SIGNOFF_CHECKS.
 SIGNOFF_CHECKS ?= check-cells check-vt-share scan-shift fourstate layer-rc-check stage-guards
 
-signoff: $(VARIANT_OUT)/final.done
-	$(MAKE) --no-print-directory eco
-	@echo "$$(date -u +%FT%TZ) signoff: whole run of the ECO layout started" >> $(STATUS)
-	signoff run signoff/$(TOP)_eco.toml
-	$(eco_checks)
-	$(MAKE) --no-print-directory final-equivalence VARIANT=$(ECO_VARIANT) EQUIV_THREADS=$(THREADS)
+signoff:
+	$(MAKE) --no-print-directory final VARIANT=compact
+	@echo "$$(date -u +%FT%TZ) signoff: whole run of the compact layout started" >> $(FLOW_OUT)/compact/STATUS.txt
+	signoff run signoff/$(TOP)_compact.toml
+	$(compact_checks)
+	$(MAKE) --no-print-directory final-equivalence VARIANT=compact EQUIV_THREADS=$(THREADS)
 
 # Release: the whole sign-off run with the release bars, where nothing may stay open, then the
 # project's own checks, then the views and their check
@@ -1349,6 +1351,50 @@ handoff-selftest-rejects:
 	    tail -5 $(HANDOFF_SELFTEST)/rejects/selftest.log; \
 	    echo "handoff-selftest-rejects: the self-test stopped without naming the changed SPEF"; exit 1; \
 	fi
+
+# ---------------------------------------------------------------------------------------------------
+# Release 2.2: the compact flow on the RTL that takes no commit or snapshot early after a dsp reset, its
+# whole sign-off run with the release bars, the project's own checks, the equivalence of its routed
+# netlist with the RTL, and its hand-off package. The layout's files and the package are compared with
+# their committed lists. The first run, with HANDOFF_WRITE=1, writes both lists, which are then
+# committed.
+
+.PHONY: release-2.2 release-2.2-digests
+
+RELEASE_2_2_OUT := build/signoff/release_2_2
+RELEASE_2_2_DIGESTS := tests/cases/release_2_2.sha256
+HANDOFF_2_2 := HANDOFF_OUT=build/handoff_2_2 HANDOFF_LIST=tests/cases/handoff_2_2.txt
+HANDOFF_2_2_TITLE := Hand-off files of release 2.2, from make release-2.2
+HANDOFF_2_2_VIEWS = $(MAKE) --no-print-directory -j 3 THREADS=4 VIEWS_FROM=$(COMPACT_RESULTS) VIEWS_OUT=build/handoff_2_2
+
+release-2.2:
+	@test -f tests/cases/handoff_2_2.txt -a -f $(RELEASE_2_2_DIGESTS) -o "$(HANDOFF_WRITE)" = 1 || \
+	    { echo "release 2.2: FAIL, no committed lists to compare with (the first run writes them with HANDOFF_WRITE=1)"; exit 1; }
+	$(MAKE) --no-print-directory final picture VARIANT=compact
+	$(MAKE) --no-print-directory $(if $(filter 1,$(HANDOFF_WRITE)),release-2.2-digests,release-compare RELEASES=$(RELEASE_2_2_DIGESTS) RELEASE_LAYOUTS=compact)
+	@echo "$$(date -u +%FT%TZ) release 2.2: whole run with the release bars started" >> $(COMPACT_OUT)/STATUS.txt
+	signoff run signoff/$(TOP)_compact.toml --release -j $(RELEASE_CORES) --out $(RELEASE_2_2_OUT)
+	@verdict=$$(python3 -c "import json; print(json.load(open('$(RELEASE_2_2_OUT)/report.json'))['verdict'])"); \
+	echo "release 2.2: sign-off verdict with the release bars: $$verdict"; test "$$verdict" = PASS
+	$(compact_checks)
+	$(MAKE) --no-print-directory final-equivalence VARIANT=compact RELEASE_DIGESTS=$(RELEASE_2_2_DIGESTS) EQUIV_THREADS=$(THREADS)
+	$(HANDOFF_2_2_VIEWS) views
+	$(HANDOFF_2_2_VIEWS) views-hold-check
+	cp eco/spare_cells_compact.txt build/handoff_2_2/$(TOP)_spares.txt
+	$(MAKE) --no-print-directory $(HANDOFF_2_2) HANDOFF_TITLE="$(HANDOFF_2_2_TITLE)" \
+	    $(if $(filter 1,$(HANDOFF_WRITE)),handoff-list,handoff-check)
+	$(MAKE) --no-print-directory $(HANDOFF_2_2) handoff-check-rejects
+	@echo "$$(date -u +%FT%TZ) release 2.2: sign-off, own checks, equivalence, views, their hold check and the hand-off list passed" \
+	    >> $(COMPACT_OUT)/STATUS.txt
+	@echo "release 2.2: sign-off with the release bars, 7 own checks, equivalence, views, hold margins and hand-off files passed"
+
+# Write the list of the compact layout's files (the reference run)
+release-2.2-digests:
+	@{ echo "# Layout files of release 2.2, written by make release-2.2 HANDOFF_WRITE=1, relative to the layout"; \
+	   echo "# results folder"; \
+	   cd $(ORFS_WORK)/results/asap7/$(TOP) && sha256sum compact/6_final.def compact/6_final.v compact/6_final.odb; } \
+	    > $(RELEASE_2_2_DIGESTS)
+	@cat $(RELEASE_2_2_DIGESTS)
 
 # ---------------------------------------------------------------------------------------------------
 # The flow's DRC deck on 10 um tiles of a release layout over the SRAM band. Sign-off's draws hold

@@ -313,10 +313,11 @@ Make target               What it compares                                    Wh
                                                                               inverts ``out_valid``
 ``final-equivalence``     the routed netlist of a layout's final database     outside CI, since CI builds no
                           against its RTL; ``VARIANT`` names the layout       routed layout; at the end of
-                          folder: ``base`` (1.0), ``eco`` (1.1), ``compact``  ``make signoff``, for the ECO
-                          (2.0 and 2.0.1) or ``power`` (2.1)                  layout; its reject inverts
-                                                                              ``out_valid`` on 2.0's routed
-                                                                              netlist
+                          folder: ``compact`` (2.2), or at commit 863877b     ``make signoff`` and
+                          ``base`` (1.0), ``eco`` (1.1), ``compact`` (2.0     ``make release-2.2``, for the
+                          and 2.0.1) and ``power`` (2.1)                      compact layout; its reject
+                                                                              inverts ``out_valid`` on the
+                                                                              compact routed netlist
 ``variant-equivalence``   the power variant's changed units, then the whole   outside CI;
                           block, against the frozen RTL, in                   ``variant-equivalence-rejects``
                           build/equivalence_variant                           drops one load of a variant

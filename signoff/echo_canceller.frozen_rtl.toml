@@ -1,4 +1,4 @@
-# Design and synthesized netlist of the frozen RTL, shared by releases 1.0, 1.1 and 2.0
+# Design and synthesized netlist of design.json, shared by the 1.x and compact layouts
 
 design = "design.json"
 

@@ -1,4 +1,4 @@
-# Echo canceller release 2.0 sign-off configuration
+# Echo canceller sign-off configuration of the compact layout (releases 2.0 and 2.2)
 
 include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml", "signoff/echo_canceller.frozen_rtl.toml"]
 
