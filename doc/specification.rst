@@ -245,7 +245,7 @@ dsp reset
 
 ``dsp_rst_n`` is registered at the port with the data beside it, and its pipelined distribution resets every register in step with the word or symbol that the register holds. A receive word or transmit symbol in a cycle with ``dsp_rst_n`` low is ignored. Receive words that were at the pins before ``dsp_rst_n`` fell leave normally, with their replicas. Output words of cycles in reset have ``out_valid`` = 0 and ``out_data`` = 0.
 
-Let a be the first cycle with ``dsp_rst_n`` low. The applied settings return to their defaults (the reset values of the shadow registers) from cycle a + 2, because the pin is registered at the port. Each state register returns to its default at the stage of word a: the taps from cycle a + 8 (the LMS update stage), P and F from the loop stages of word a. An LMS update or loop step of a word taken before the reset, which falls in cycle a + 2 or later, therefore runs with the default settings, which disable it. This shows only in a snapshot taken within a few cycles of a short reset.
+Let a be the first cycle with ``dsp_rst_n`` low. The applied settings return to their defaults (the reset values of the shadow registers) from cycle a + 2, because the pin is registered at the port. Each state register returns to its default at the stage of word a: the taps from cycle a + 8 (the LMS update stage), P and F from the loop stages of word a. An LMS update or loop step of a word taken before the reset, which falls in cycle a + 2 or later, therefore runs with the default settings, which disable it. No port shows it, because every state register is reset afterwards and no snapshot is taken before cycle 19.
 
 The reset returns the dsp_clk domain to its defaults: both groups disabled, taps zero, P and F zero, the power register zero and the history empty. Until the next commit, ``out_data`` is therefore ``rx_data`` delayed by four cycles. The first receive word and transmit symbol taken after the reset are those of cycle 0, the first cycle with ``dsp_rst_n`` high at the pin.
 

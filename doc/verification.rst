@@ -93,7 +93,7 @@ The run list holds the ten runs below and two more seeds of the convergence and 
      - Four more phase loop measurements, then group 0 loaded with the channel taps, the LMS off, tracking a frequency offset of 5e-5 turns per symbol. Fails if the snapshot's FREQUENCY is more than 10% off the offset or the echo reduction is below 20 dB.
      -
    * - ``dsp_reset``
-     - A dsp reset of 240 cycles in mid-traffic with both groups enabled. During it: ID is read, COMMIT and SNAPSHOT get ERROR, a shadow register is written and read, and the snapshot registers keep their values. After it: DSP_RESET and CONFIGURED are 0, COMMIT_FRAME reads 0, outputs are ``rx_data`` delayed, and the words of cycle 0 and the cycle before are checked by the model. Groups enabled again start from zero taps. A reset with both groups disabled, a two-cycle reset after a completed commit, a snapshot taken a few cycles after a reset of three cycles (settings back to their defaults from the second cycle of the reset, taps, P and F at their own stages), and a commit whose write meets the reset at the pin, which must be applied after the reset. Finally, two resets of 20 cycles, each followed at once by a commit that loads and enables group 0: at coarse 150 the first unmasked word must be exactly n = 158 (the history guard decides), at coarse 32 exactly n_a + 32 (the restart hold decides), and every word before it must leave unchanged.
+     - A dsp reset of 240 cycles in mid-traffic with both groups enabled. During it: ID is read, COMMIT and SNAPSHOT get ERROR, a shadow register is written and read, and the snapshot registers keep their values. After it: DSP_RESET and CONFIGURED are 0, COMMIT_FRAME reads 0, outputs are ``rx_data`` delayed, and the words of cycle 0 and the cycle before are checked by the model. Groups enabled again start from zero taps. A reset with both groups disabled, a two-cycle reset after a completed commit, a snapshot requested as a reset of three cycles begins, which must be taken after the reset, and a commit whose write meets the reset at the pin, which must be applied after the reset. Finally, two resets of 20 cycles, each followed at once by a commit that loads and enables group 0: at coarse 150 the first unmasked word must be exactly n = 158 (the history guard decides), at coarse 32 exactly n_a + 32 (the restart hold decides), and every word before it must leave unchanged. Then two sweeps of commits in flight across short resets, in an order drawn from the seed so that the request falls in every slot of a frame: 33 commits that load the taps of both groups with the LMS and loop off, across resets of 1 to 3 cycles that start 0 to 10 cycles after the request rises, and 35 commits with the LMS and loop on, across resets of 1 to 5 cycles that start 6 to 12 cycles after it. Each must end with COMMIT_FRAME 5 and CONFIGURED 1 (taken again from the boundary that ends cycle 19), or with both 0 (completed on the acknowledge from before the reset). In the first sweep every TAP word of a snapshot must then equal its TAP_LOAD times 4. The frame of a take before the reset, which no register shows, is found by replaying the model against the outputs for each boundary in question.
      - R1 (reset of gated registers), R3 (reset at the pins), R5 (dsp reset status), R2 (history guard), S2
    * - ``hclk_reset``
      - An hclk reset in mid-traffic while the dsp side goes on cancelling bit for bit. A write and a read in the first cycle after ``hresetn`` rises. Every shadow register reads its reset value afterwards, although each was written before. Then an hclk reset at each of ten cycles (0 to 9) of a commit in flight: the dsp side must apply either nothing or the complete commit, from a frame boundary.
@@ -454,4 +454,4 @@ The layer RC check leaves out clock nets (reported, not judged), nets with no es
 What the testbench does not check
 ---------------------------------
 
-The scan chains are held off in the testbench, and ``scan_out`` is not checked there. The scan shift simulation covers the chains on the routed netlist, but only their shifting, not the capture of functional values. The dsp side's own refusal of a commit (DSP_REFUSED) cannot be provoked at the ports (see Mutants). Only one snapshot close to a short dsp reset is read (cycle 3 after a reset of three cycles), so the reset stage of each state register is checked through that one case and through the outputs. The frame counter wraps once, in one seed of the snapshot run. A slave that ignores ``ahb_ready`` is caught only by the directed transfers of the ``ahb_errors`` run: in the gaps runs its early takes are OKAY transfers whose effect is overwritten when the transfer is taken again.
+The scan chains are held off in the testbench, and ``scan_out`` is not checked there. The scan shift simulation covers the chains on the routed netlist, but only their shifting, not the capture of functional values. The dsp side's own refusal of a commit (DSP_REFUSED) cannot be provoked at the ports (see Mutants). No snapshot can be taken before cycle 19 after a dsp reset, so the reset stage of each state register is checked through the outputs alone. In the sweep of commits with the LMS on, the reset nearly always comes after the hclk side has caught the acknowledge, so few or none of its 35 commits per seed are taken again after the reset (0 in seed 4), and the sweep of tap loads covers that path (10 of 33). A take in the last cycle or two before the reset, or while the groups are inactive, changes no output, so its frame is not confirmed (1 to 5 commits per seed). The hclk phase against dsp_clk is fixed within a seed, and sign-off runs seed 4 alone. The frame counter wraps once, in one seed of the snapshot run. A slave that ignores ``ahb_ready`` is caught only by the directed transfers of the ``ahb_errors`` run: in the gaps runs its early takes are OKAY transfers whose effect is overwritten when the transfer is taken again.
