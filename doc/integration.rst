@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Four layouts are released, and release 2.0.1 is the hand-off package of the layout of 2.0. The section Choosing a release says which the chip should take. The release history gives what changed in each release, how it was signed off and how to rebuild it, and lists what is still open. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Release 2.1 lays out the power variant of the RTL on the outline of 2.0, and its own section gives what differs from 2.0. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
+The echo canceller is a hardened, flat block that the DSP top places 16 times, once per subcarrier. This guide gives what you need to place it, supply it, clock it, reset it and connect it. Five layouts are released, and release 2.0.1 is the hand-off package of the layout of 2.0. The section Choosing a release says which the chip should take. The release history gives what changed in each release, how it was signed off and how to rebuild it, and lists what is still open. Release 1.1 is the layout of run 19 (release 1.0) with an ECO, run 22, that added delay cells for hold margin and spare gates for metal-only fixes and moved nothing else. The sections up to Changes in release 1.1 describe it. Release 2.0 is a compact derivative of the same netlist on a die 21% smaller, laid out anew, and the section Release 2.0 gives everything of it that differs. Release 2.1 lays out the power variant of the RTL on the outline of 2.0, and its own section gives what differs from 2.0. Release 2.2 lays out the RTL with the commit and snapshot transfers mended, with the flow and floorplan of 2.0, and its section gives what differs from 2.0. Take the views of one release as a whole. Every figure below names the run and the report that it comes from. The ports and registers are in the interface specification, and the function in the echo canceller specification.
 
 Outline and pins
 ----------------
@@ -512,13 +512,60 @@ What the chip changes for 2.1
   at FF).
 * Budget 75.4 mW per copy on the workload, and keep the glitch power above in the chip's margin.
 
+Release 2.2
+-----------
+
+Release 2.2 runs the compact flow of release 2.0 on the RTL in which the dsp_clk side takes no commit or
+snapshot before cycle 16 after a dsp reset (echo canceller specification, section dsp reset). Earlier
+releases can lose a tap load, or keep a stale COMMIT_FRAME or snapshot, when a short dsp reset meets a
+commit or snapshot in flight. The outline, pins and their order, straps, floorplan, constraints, port
+budgets and register map are those of 2.0. The cells, the clock tree and the routing are new, so every
+view and spare position replaces that of 2.0. The figures come from the whole sign-off run of its release
+run (runs/release_2_2.rst).
+
+The mean clock arrival at the registers, in ps:
+
+=========  ======  =========  =========
+Clock      Corner  2.0        2.2
+=========  ======  =========  =========
+dsp_clk    SS      181.2      195.7
+dsp_clk    TT      140.7      152.2
+dsp_clk    FF      119.7      129.8
+hclk       SS      144.0      141.8
+hclk       TT      111.8      109.7
+hclk       FF      94.8       92.9
+=========  ======  =========  =========
+
+The port registers lie within 19.7 ps of the mean on ``dsp_clk`` and 3.4 ps on ``hclk``. Setup at SS
+is +37.6 ps, and hold at SS, TT and FF +38.5, +25.8 and +14.4 ps. The workload draws 75.9 mW at TT, and
+the drop is 1.46% on VDD and 1.07% on VSS, as in 2.0.
+
+What the chip changes for 2.2:
+
+* Take the GDS, LEF, netlist, SPEF, the six timing models with their hold margins and the table of
+  spares of 2.2 together, and time the chip again with them.
+* Balance the top's clock tree to the longer insertion delay of ``dsp_clk`` (195.7 ps at SS and
+  129.8 ps at FF).
+* After a dsp reset, a commit is applied no earlier than the frame boundary that ends cycle 19, and a
+  commit whose acknowledge reached the hclk side before the reset completes with CONFIGURED 0 (see the
+  interface specification, section Requests that meet).
+
 Choosing a release
 ------------------
 
-Take release 2.0.1 for the chip: the layout of release 2.0, unchanged, with the hand-off package
-that its release run wrote, checked and signed off (runs/release_2_0_1.rst). To rebuild it, check out
-commit 91658de or any later commit, make ``build/`` an empty folder, and run ``make release-2.0.1
-THREADS=8``. The run rebuilds the layouts of all four releases and compares them with their release
+Take release 2.2 for the chip: the only layout of the RTL with the commit and snapshot transfers
+mended, with the hand-off package that its release run wrote and checked (runs/release_2_2.rst). To
+rebuild it, check out commit 545a122 or any later commit, make ``build/`` an empty folder, and run
+``make release-2.2 THREADS=8``. The run builds the layout and compares its files with
+tests/cases/release_2_2.sha256, runs the whole sign-off run with the release bars (``SIGNOFF PASS``,
+29 checks), the project's seven scripts and the proof that the routed netlist equals the RTL, and
+compares the package in ``build/handoff_2_2`` with tests/cases/handoff_2_2.txt. Its models carry hold
+margins as those of 2.0.1 do.
+
+The rest of this section describes release 2.0.1, the previous hand-off: the layout of release 2.0,
+unchanged, with the hand-off package that its release run wrote, checked and signed off
+(runs/release_2_0_1.rst). To rebuild it, check out commit 91658de or any later commit up to 863877b,
+make ``build/`` an empty folder, and run ``make release-2.0.1 THREADS=8``. The run rebuilds the layouts of all four releases and compares them with their release
 runs, runs the whole sign-off run of 2.0's layout with the release bars (``SIGNOFF PASS``, 29 checks),
 the project's seven scripts, the views with their checks, and compares the package in
 ``build/handoff_2_0_1`` with tests/cases/handoff_2_0_1.txt. It stops on the first failure.

@@ -1,15 +1,17 @@
 Release history
 ===============
 
-Four layouts of the echo canceller are released. Releases 1.0 to 2.0 come from the same frozen RTL and
+Five layouts of the echo canceller are released. Releases 1.0 to 2.0 come from the same frozen RTL and
 netlist, and release 2.1 from its power variant. Release 2.0.1 is the layout of 2.0, unchanged, with its
-whole hand-off package written, checked and signed off in one release run. Its views carry the hold
-margins that those of the earlier release runs lack, and it is the release that the chip takes (see the
-integration notes, section Choosing a release).
+whole hand-off package written, checked and signed off in one release run. Release 2.2 is the compact
+flow of 2.0 on the RTL in which a commit or snapshot waits until cycle 16 after a dsp reset, and it is the
+release that the chip takes (see the integration notes, section Choosing a release). Releases 1.0 to
+2.1 come from the RTL before that change, so their targets, and the ECO and metal-only scripts, rebuild
+them only at commit 863877b.
 
 A release run is a ``make`` target run from a clean checkout with an empty build folder. Every figure
-of a release comes from its release run. The whole sign-off runs with the release bars of 1.0, 1.1, 2.0
-and 2.0.1 gave ``SIGNOFF PASS``. That of 2.1 did not, because its power goal is open. Timing is the worst
+of a release comes from its release run. The whole sign-off runs with the release bars of 1.0, 1.1, 2.0,
+2.0.1 and 2.2 gave ``SIGNOFF PASS``. That of 2.1 did not, because its power goal is open. Timing is the worst
 slack of both modes, with the derates and clock uncertainties of the specification. Power is on the
 workload at TT, and the SRAMs' share is their typical Liberty view plus the 3 mW per SRAM that the
 limits add, so it is an estimate. The README gives the figures of every release side by side.
@@ -23,7 +25,43 @@ Release     Release run            Commit       Target                         R
 2.1         run 28                 c8b4aed      ``make release-2.1``           runs/release_2_1.rst
 2.0.1       runs 29 and 30         a0072c3,     ``make release-2.0.1``         runs/release_2_0_1.rst
                                    91658de
+2.2         run 33                 545a122      ``make release-2.2``           runs/release_2_2.rst
 ==========  =====================  ===========  =============================  ==========================
+
+Release 2.2
+-----------
+
+Release 2.2 is the compact layout of the release run of 2.2 (run 33), built from the inputs of commit
+545a122.
+
+What changed and why. Two faults of the commit transfer across a short dsp reset are in every earlier
+release. A commit still requested after a reset of a few cycles was taken at the boundary that ends
+cycle 3, and the tail of the pipelined tap reset could clear its tap load while CONFIGURED read 1. And
+since the reset drops the acknowledge, a request still raised was taken a second time while the hclk
+side could still be taking the record, or the snapshot hold register, on the acknowledge from before
+the reset, so COMMIT_FRAME could keep the earlier frame or take a mix of the two. In the RTL of 2.2 the
+dsp_clk side takes no commit or snapshot before cycle 16 after a dsp reset, so the first take is at the
+boundary that ends cycle 19 (specification, section dsp reset). The same change is in the power
+variant's RTL, which has not been laid out since. The layout is the compact flow of 2.0, with its
+settings, outline, floorplan, pins and straps unchanged, on the netlist of the mended RTL. Against 2.0,
+functional setup at SS is +37.6 ps (+30.9), hold at SS, TT and FF +38.5, +25.8 and +14.4 ps (+40.2,
++26.2 and +16.2), 66,173 cells are placed (65,992), and the workload draws 75.9 mW (76.4) with the same
+drop of 1.46% on VDD and 1.07% on VSS.
+
+Signed off: the whole sign-off run of ``signoff/echo_canceller_compact.toml`` with the release bars,
+whose goals add a die of at most 22,300 um2 and the margins of 1.1. Then the approved-cell, SLVT-share,
+scan shift, four-state, layer RC, stage guard and spare table scripts, the proof that the routed netlist
+equals the RTL, the views with ``views-hold-check``, and ``handoff-check-rejects``. The run wrote the
+lists of the layout's files (tests/cases/release_2_2.sha256) and of the package's 15 files
+(tests/cases/handoff_2_2.txt), against which a later run of the target compares.
+
+Not run in the release run: the other ``-rejects`` targets, the views' arc comparison, DRC draws beyond
+sign-off's own and the band DRC, metal-only trials, glitch power, flat timing in the chip, and any SRAM
+view beyond the typical one. No second release run has repeated the lists.
+
+To rebuild it, check out commit 545a122 or any later commit, make ``build/`` an empty folder, and run
+``make release-2.2 THREADS=8``. The package is in build/handoff_2_2. ``make final VARIANT=compact``
+builds the layout alone.
 
 Release 2.0.1
 -------------
@@ -51,7 +89,7 @@ Not run in the release runs: the other ``-rejects`` targets, the DRC draws beyon
 band DRC, metal-only trials, the views' arc comparison and glitch power (run before on the same
 layout), flat timing in the chip, and any SRAM view beyond the typical one.
 
-To rebuild it, check out commit 91658de or any later commit, make ``build/`` an empty folder, and run
+To rebuild it, check out commit 91658de or any later commit up to 863877b, make ``build/`` an empty folder, and run
 ``make release-2.0.1 THREADS=8``. The package is in build/handoff_2_0_1.
 
 Release 2.1
@@ -142,7 +180,7 @@ the further DRC draws and the glitch measurement (run on the development build, 
 equal the release run's), further mutant draws, flat timing in the chip, and any SRAM view beyond the
 typical one.
 
-To rebuild it, check out commit c8b4aed or any later commit, make ``build/`` an empty folder, and run
+To rebuild it, check out commit c8b4aed or any later commit up to 863877b, make ``build/`` an empty folder, and run
 ``make release-2.1 THREADS=8``. It ends with an error while the power goal stays open.
 ``make final VARIANT=power`` builds the layout alone.
 
@@ -173,7 +211,7 @@ the block in the chip, and any SRAM view beyond the typical one.
 Release 2.0.1 supersedes it for hand-off, since its views carry the hold margins that those of this
 release run lack.
 
-To rebuild it, check out commit af5e50d or any later commit, make ``build/`` an empty folder, and run
+To rebuild it, check out commit af5e50d or any later commit up to 863877b, make ``build/`` an empty folder, and run
 ``make release-2.0 THREADS=8``. ``make final VARIANT=compact`` builds the layout alone. Commit 0878a31
 gave the floorplan scripts the two-edge style of run 27t. At that commit the compact layout rebuilt byte
 for byte as run 25, and 1.0 and 1.1 as runs 20 and 23.
@@ -208,7 +246,7 @@ Not run in the release run: the ``-rejects`` targets, the metal-only trial, the 
 (run on run 22, whose layout is the same), further DRC and mutant draws, flat timing of the block in
 the chip, and any SRAM view beyond the typical one.
 
-To rebuild it, check out commit 46ad3f7 or any later commit, make ``build/`` an empty folder, and run
+To rebuild it, check out commit 46ad3f7 or any later commit up to 863877b, make ``build/`` an empty folder, and run
 ``make release-1.1 THREADS=8``. The ECO stage gives the same databases at 4 and 8 threads. Later commits
 let a change list name a net to reroute and have the stage draw its pictures, and the stage still
 writes the layout of 1.1 byte for byte. The release run of 2.0 rebuilt its DEF, netlist and database
@@ -260,6 +298,15 @@ on a clean clone of commit 63a87d1, passed all eleven steps in 1,030 s.
 Open items
 ----------
 
+Releases before 2.2. The layouts of 1.0 to 2.1 carry the two faults of the commit transfer that 2.2
+mends, and are not cut again. The power variant's RTL carries the mend, but its layout (2.1) comes from
+the RTL before it, and no layout of the mended variant has been run.
+
+Commits across a dsp reset in the testbench. The sweep with the LMS on sees few commits taken again after
+the reset (none in seed 4), because the hclk side has nearly always caught the acknowledge by then, and
+the sweep of tap loads covers that path. The hold-off of 16 cycles is sized for ``hclk`` at 250 MHz and
+the constraint bounds between the clocks, with about 4 ns to spare; no run varies ``hclk``.
+
 Release 2.1's power. Its standard cells draw 28.75 mW on the workload, against the 26.8 mW asked, after
 three attempts (runs/power_2_1.rst). Clock gating saved about 0.97 mW and the flow's power recovery
 0.066 mW. Other clock tree buffers and workload-priced placement saved nothing. The rest is datapath
@@ -269,7 +316,7 @@ committed.
 
 Glitch power. It is not in any sign-off figure. On release 2.0 it adds about 1.5 mW in the rotators,
 1.65 mW in the filters and 6 mW in the block at TT, from one window of the workload at one corner
-(runs/power_2_1.rst). It was not measured on 2.1.
+(runs/power_2_1.rst). It was not measured on 2.1 or 2.2.
 
 Equivalence of the power variant. Its RTL is proved equal to the frozen RTL in five of its six changed
 units (commit transfer, transmit history, tap products, NCO and echo power), with free registers from
@@ -288,11 +335,11 @@ Port register skew of 2.1. The port registers lie within 29.9 ps of the mean ``d
 ps in 2.0), against the 50 ps bound of sign-off's clocks check, since the nested gates deepen the tree.
 
 Size. The planned size of about 50,000 placed instances is missed at two taps per group, the smallest
-allowed (runs/first_synthesis.rst). Release 2.0.1 places 65,992 cells, 32% above the plan. The
+allowed (runs/first_synthesis.rst). Release 2.2 places 66,173 cells, 32% above the plan. The
 specification gives the corrected size.
 
 Margins for flat chip timing. Release 1.1's hold at FF (+12.9 ps) and setup at SS (+10.8 ps) are within
-1 ps of its targets. Release 2.0 has +16.2 and +30.9 ps. No flat timing of the block inside the chip was
+1 ps of its targets. Release 2.2 has +14.4 and +37.6 ps. No flat timing of the block inside the chip was
 run, so the 4 to 6 ps that it can lose rest on the kit's notes.
 
 Setup lost in the ECO of 1.1. Setup at SS lost 0.34 ps in the ECO on a path whose nets the stage did not
@@ -314,7 +361,7 @@ each side edge, so the band was kept, and run 27t was not signed off (runs/floor
 used a scratch configuration that is not committed.
 
 Drop of 2.0. Release 2.0's drop on VDD rose to 1.46% from 1.23%, since the smaller die carries nine
-straps of each net where 1.x has ten. This leaves the chip 0.54% on VDD.
+straps of each net where 1.x has ten. Release 2.2 has the same drop. This leaves the chip 0.54% on VDD.
 
 SRAM views. The SRAM has typical-only Liberty views, so SRAM timing (derated by 10%), SRAM power and the
 drop that rests on it are estimates.
@@ -329,7 +376,7 @@ no marker outside the stock rules (runs/drc_windows_2_0.rst, runs/drc_windows_2_
 over the SRAM band, which no draw reaches. There only the project's own run of the flow's deck
 (``make drc-band``) checked them, also with no marker outside the stock rules. Release 1.0 had 173 of
 308 windows checked over seven draws, and release 1.1 one draw. The SRAMs are black boxes in DRC and
-LVS.
+LVS. On release 2.2 sign-off's one draw checked 46 windows, and the band was not run.
 
 Timing models. The models leave out the ``-through``/``-to`` exceptions between the clocks, and their
 clock-to-output arcs hold no derates. The three SPEF files are the same, because ASAP7 has one set of
