@@ -16,7 +16,7 @@ The chip takes release 2.2, the compact layout of the RTL as mended at commit ab
 | Scan shift at 100 MHz, full scan | met | output setup +3.67 ns, 16 chains of 8,389 flops shifted | sign-off slack, scan shift simulation |
 | Clock gating | gates open under `scan_en` | every gated flop shifted | scan shift simulation |
 | Port budgets: receive 400 ps, transmit 550 ps, output 450 ps, AHB-Lite 1.8 ns | met | every port constrained, worst output +67.2 ps at SS | sign-off sdc, constrained, slack |
-| Pin edges | receive and transmit west, output east, AHB-Lite south | as asked, in 1.x's order | floorplan check in CI (commit 63a87d1), runs/floorplan_2_0.rst |
+| Pin edges | receive and transmit west, output east, AHB-Lite south | as asked, in 1.x's order | floorplan check in CI (commit 9eb4892), runs/floorplan_2_0.rst |
 | Outline, 1.6:1 core | 52% starting utilization | 65%: die 187.49 x 118.80 um (22,274 um2). Release 1.1: 52%, 211.68 x 133.92 um (28,348 um2) | sign-off goals, runs 33 and 23 |
 | Latency, receive to cancelled output | at most 5 cycles | 4 | sign-off bench |
 | Phase loop, residual to rotated replica | at most 14 cycles | 10 | sign-off bench |
@@ -51,7 +51,7 @@ doc/releases.rst gives each release: what changed and why, what was signed off, 
 
 ## What is closed and what is open
 
-Closed: the specification, the RTL frozen at commit 29d2b98 and mended at abc3ba3 (commit transfer across a dsp reset), the testbench with 12 runs, the flow from RTL to GDS, and releases 1.0, 1.1, 2.0, 2.0.1 and 2.2, each signed off. The routed netlists of 1.0, 1.1, 2.0, 2.1 and 2.2 are proved equal to their RTL. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. CI (`bash .ci/run`, with an empty HOME) runs eleven steps, and passed them in 1,030 s on a clean clone of commit 63a87d1.
+Closed: the specification, the RTL frozen at commit 29d2b98 and mended at abc3ba3 (commit transfer across a dsp reset), the testbench with 12 runs, the flow from RTL to GDS, and releases 1.0, 1.1, 2.0, 2.0.1 and 2.2, each signed off. The routed netlists of 1.0, 1.1, 2.0, 2.1 and 2.2 are proved equal to their RTL. From the freeze on, an RTL change needs a reason from a report, a review or a failing test. CI (`bash .ci/run`, with an empty HOME) runs eleven steps, and passed them in 909 s on a clean clone of commit 9eb4892.
 
 Open (doc/releases.rst, section Open items, gives each in full):
 
