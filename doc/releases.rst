@@ -25,7 +25,8 @@ Release     Release run            Commit       Target                         R
 2.1         run 28                 c8b4aed      ``make release-2.1``           runs/release_2_1.rst
 2.0.1       runs 29 and 30         a0072c3,     ``make release-2.0.1``         runs/release_2_0_1.rst
                                    91658de
-2.2         run 33                 545a122      ``make release-2.2``           runs/release_2_2.rst
+2.2         runs 33 and 34         545a122,     ``make release-2.2``           runs/release_2_2.rst
+                                   e1b6f8f
 ==========  =====================  ===========  =============================  ==========================
 
 Release 2.2
@@ -53,11 +54,12 @@ whose goals add a die of at most 22,300 um2 and the margins of 1.1. Then the app
 scan shift, four-state, layer RC, stage guard and spare table scripts, the proof that the routed netlist
 equals the RTL, the views with ``views-hold-check``, and ``handoff-check-rejects``. The run wrote the
 lists of the layout's files (tests/cases/release_2_2.sha256) and of the package's 15 files
-(tests/cases/handoff_2_2.txt), against which a later run of the target compares.
+(tests/cases/handoff_2_2.txt). Run 34, from a clean checkout of commit e1b6f8f, found the layout and all 15
+files equal to them and repeated every sign-off figure.
 
 Not run in the release run: the other ``-rejects`` targets, the views' arc comparison, DRC draws beyond
 sign-off's own and the band DRC, metal-only trials, glitch power, flat timing in the chip, and any SRAM
-view beyond the typical one. No second release run has repeated the lists.
+view beyond the typical one.
 
 To rebuild it, check out commit 545a122 or any later commit, make ``build/`` an empty folder, and run
 ``make release-2.2 THREADS=8``. The package is in build/handoff_2_2. ``make final VARIANT=compact``

@@ -66,6 +66,11 @@ run32   The first ``make release-2.2`` (commit 5e5beba). Sign-off with the relea
         and six own scripts passed; it stopped at ``compact-spares-check``, since the committed spare
         table was still that of release 2.0. Commit 545a122 writes the table of the new layout.
 run33   The release run above, which passed every step.
+run34   ``make release-2.2 THREADS=8 RELEASE_CORES=14`` from a clean clone of commit e1b6f8f, started at
+        17:12 UTC, passed in 1,418 s. It found the layout's three files equal to
+        tests/cases/release_2_2.sha256 and the 15 files of its package equal to tests/cases/handoff_2_2.txt
+        (11 byte for byte, the GDS without its dates, the SPEF files without their date line), and gave
+        every sign-off figure of the table below unchanged.
 ======  ===================================================================================================
 
 A start of run 32 in a clone outside the project's folder, where sign-off's lock check found no locked
@@ -138,5 +143,4 @@ Not run
 
 The other ``-rejects`` targets, the views' arc comparison with 2.0, DRC draws beyond sign-off's own
 and the band DRC, metal-only trials, glitch power, flat timing of the block in the chip, any SRAM view
-beyond the typical one, and the power variant's layout with the mended RTL. No second release run has
-compared its layout and package with the lists that run 33 wrote.
+beyond the typical one, and the power variant's layout with the mended RTL.

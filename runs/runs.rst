@@ -47,6 +47,7 @@ run30   final   +30.8     0       +40.2      +16.1      0         0    20,969   
 run31   final   +37.5     0       +38.5      +14.5      0         0    20,969      67,652     compact flow on the mended RTL
 run32   final   +37.5     0       +38.5      +14.5      0         0    20,969      67,652     release 2.2 (5e5beba); stopped at spare table
 run33   final   +37.5     0       +38.5      +14.5      0         0    20,969      67,652     release 2.2 (545a122), run 31 rebuilt; PASS
+run34   final   +37.5     0       +38.5      +14.5      0         0    20,969      67,652     release 2.2 again (e1b6f8f), lists equal; PASS
 ======  ======  ========  ======  =========  =========  ========  ===  ==========  =========  ==========================================
 
 The records:
@@ -73,5 +74,5 @@ The records:
 * flow_results_2_0.rst, layer_rc_check_run24.txt and stage_guards_run24.txt: the layer RC and stage guard tables of 1.x tested on run 24, the first compact run, and their refit for the compact layout.
 * release_2_1.rst, signoff_release_2_1_excerpt.txt, timing_release_2_1_excerpt.txt, views_2_1.rst, drc_windows_2_1.rst and layout_2_1.png: run 28, the release run of 2.1 from a clean checkout, with the whole sign-off run at the release bars, the own scripts, the views with every port's arcs, and the rebuilt layouts of 1.0, 1.1 and 2.0.
 * release_2_0_1.rst, signoff_release_2_0_1_excerpt.txt, timing_release_2_0_1_excerpt.txt and views_hold_2_0_1.txt: runs 29 and 30, the release runs of 2.0.1 from two clean checkouts, with the whole sign-off run of 2.0's layout at the release bars, the views with their hold margins, the hand-off files against their list, and the hold optimism of the views of 1.1 and 2.1.
-* release_2_2.rst, signoff_release_2_2_excerpt.txt, timing_release_2_2_excerpt.txt, stage_guards_2_2.txt, layer_rc_check_2_2.txt, views_hold_2_2.txt and layout_2_2.png: runs 31 to 33, the compact layout of the RTL whose commits and snapshots wait after a dsp reset, and the release run of 2.2 with its lists of the layout's and the package's files.
+* release_2_2.rst, signoff_release_2_2_excerpt.txt, timing_release_2_2_excerpt.txt, stage_guards_2_2.txt, layer_rc_check_2_2.txt, views_hold_2_2.txt and layout_2_2.png: runs 31 to 34, the compact layout of the RTL whose commits and snapshots wait after a dsp reset, and the release run of 2.2 with its lists of the layout's and the package's files.
 * final_equivalence.rst: the routed netlists of releases 1.0, 1.1, 2.0 (2.0.1's layout) and 2.1 proved equal to their RTL by the equivalence checker, with the digests of each layout and the planted fault on 2.0's netlist. No layout run.

@@ -6,7 +6,7 @@ The echo canceller removes the reflection of the hub's own transmit signal from 
 
 ## Targets and results
 
-The chip takes release 2.2, the compact layout of the RTL as mended at commit abc3ba3. The figures come from its release run 33 (`make release-2.2` from a clean checkout of commit 545a122), which gave `SIGNOFF PASS` with 29 checks (runs/release_2_2.rst). Timing has the specification's derates and uncertainties.
+The chip takes release 2.2, the compact layout of the RTL as mended at commit abc3ba3. The figures come from its release run 33 (`make release-2.2` from a clean checkout of commit 545a122), which gave `SIGNOFF PASS` with 29 checks; run 34 repeated them (runs/release_2_2.rst). Timing has the specification's derates and uncertainties.
 
 | Target | Specification | Release 2.2 | Source |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Each figure comes from that release's release run, from a clean checkout with an
 | Drop, VDD / VSS | 1.23% / 1.28% | 1.23% / 1.28% | 1.46% / 1.07% | 1.46% / 1.07% | 1.46% / 1.07% |
 | Sign-off, release bars | PASS | PASS | PASS | FAIL, power goal | PASS |
 
-doc/releases.rst gives each release: what changed and why, what was signed off, what was not run, and how to rebuild it. To rebuild 2.2, check out commit 545a122 or later, make `build/` an empty folder, and run `make release-2.2 THREADS=8`. The package is written to build/handoff_2_2 and compared with tests/cases/handoff_2_2.txt. Releases 1.0 to 2.1 come from the RTL before the mend of 2.2: their targets, and the ECO and metal-only scripts, run at commit 863877b.
+doc/releases.rst gives each release: what changed and why, what was signed off, what was not run, and how to rebuild it. To rebuild 2.2, check out commit 545a122 or later, make `build/` an empty folder, and run `make release-2.2 THREADS=8`. The package is written to build/handoff_2_2 and compared with tests/cases/handoff_2_2.txt. Releases 1.0 to 2.1 predate the mend: their targets, and the ECO and metal-only scripts, run at commit 863877b.
 
 ## What is closed and what is open
 
